@@ -1,0 +1,142 @@
+Leland-RLD design review
+========================
+
+The plan was reviewed before design work from the requirements and the plan
+alone. Each finding below was worked as a concrete case. The table gives the fix that the plan or the specification
+now carries and the test or run that covers it. A later review of the plan
+added the findings from R-12 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-01
+     - A configuration packet that sets signed mode reached the spine in three
+       cycles while the run queue held about 900 runs of the packet before it,
+       so those runs were decoded with the new sign mode, and a status clear
+       in the same packet acted on the earlier packet's done.
+     - high
+     - The configuration travels as a token in order with the data, changes
+       the sign mode at its packet boundary, and reaches the egress in order,
+       where its enables and clears are applied.
+     - bench run ``config``
+   * - R-02
+     - With a one-cycle ``rst_n`` pulse the spine left reset three cycles
+       before the north partitions, which then sent credits and values into a
+       spine already running, so its row count rose above 256.
+     - high
+     - The reset pipeline has equal depth to every register of both levels,
+       and the interface states the shortest pulse and the cycles until
+       ``s_axis_tready`` rises.
+     - bench run ``reset``
+   * - R-03
+     - A packet ending inside a run decoded the next packet's bytes as data; a
+       last beat with TKEEP zero wrapped a 5-bit byte count to 32; a read pair
+       across a packet end put the next packet's first value under TLAST.
+     - high
+     - Packets start on new rows, a packet queue records each end with a
+       6-bit byte count, a run crossing its end is an error, an empty packet
+       gives one empty TLAST beat, and the reorder read never pairs values
+       across an end.
+     - bench run ``packet_ends``
+   * - R-04
+     - A delta header with a 9-byte and a 3-byte varint at byte offset 3 did
+       not fit in two words, and a shared width table read delta width code 0
+       as one bit.
+     - high
+     - The skim unit fetches four consecutive words (29 bytes from any offset),
+       the run queue holds the data start, and delta width code 0 is a fixed
+       delta.
+     - bench run ``delta_varints``
+   * - R-05
+     - Two direct runs of 512 64-bit values need four bytes more than the
+       buffer, so with whole runs freed at once only one lane worked, and the
+       rows freed at the run's end released a long burst of writes.
+     - high
+     - Rows are freed as the oldest unfinished run's data cursor passes them.
+     - bench runs ``long_runs`` and ``fill``
+   * - R-06
+     - At two cycles a header, a stream of one-value direct and three-value
+       short repeat runs gave 1.0 value a cycle a partition, against 1.65.
+     - medium
+     - The skim unit chains short headers out of a window held in flops, and
+       lanes fetch their next run's first words early.
+     - bench run ``short_runs`` (its own figure)
+   * - R-07
+     - A partition returns two values a cycle at most, so four lanes cannot
+       reach 0.55 values a lane and cycle.
+     - medium
+     - ``N_LANES`` is 2 or 3, chosen by cell count.
+     - bench run ``workload`` (``lane_values_per_cycle``)
+   * - R-08
+     - With the macros' clock energy and the requirements' macro power the
+       block draws about 330 mW, and point feeds at a 40 um bump pitch drop
+       2.6 to 5.2% at the top against a share of 2.0%.
+     - high
+     - Macro clocks are gated by their enables, each bump is modelled as the
+       points under a 16 um pad, and the limit is shared as 0.8% in the
+       partition and 2.2% at the top.
+     - sign-off ``ir`` at both levels and the sum of both drops
+   * - R-09
+     - Sizing the outline on synthesized area gave a routed utilization of 59
+       to 66%, because routing and SRAM hold buffers add 8 to 24% of cells.
+     - medium
+     - The core is sized from the routed estimate and rechecked after the
+       first placement, and hold buffers go in the logic region.
+     - utilization check on the routed partition
+   * - R-10
+     - With ``scan_en`` held at 1 in the layout flow every clock gate passes no
+       edge in the timer, so the lanes' registers got no hold repair in shift
+       mode.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, and the sign-off modes
+       hold it by case analysis.
+     - sign-off slack in ``shift`` at both corners and levels
+   * - R-11
+     - With the clock root at the south edge, the port registers at the north
+       edge, 355 um away, could not sit within 30 ps of the mean at every
+       corner.
+     - medium
+     - The clock trunk runs to the die centre and balanced branches reach
+       both edges and the partitions.
+     - sign-off ``clocks`` at the top, every corner
+   * - R-12
+     - With 10-bit value indices a third queued run of 512 values starting at
+       index 1,024 aliased to index 0, found itself inside the window and
+       overwrote the first run's values.
+     - high
+     - Value indices are 12 bits. With a current and a held run in each of
+       three lanes, every run before the oldest unfinished one is written
+       inside the window, so a lane's write index lies less than 3,584
+       beyond the read index, which 12 bits tell apart.
+     - bench run ``window``
+   * - R-13
+     - A packet end that arrived in an empty last beat after the packet's last
+       run had been queued and sent left no run to carry the end, so the
+       values never left under TLAST.
+     - high
+     - Packet ends live in the packet queue with their value index, and an end
+       that the read has already passed is sent as an item of no value with
+       ``out_last``, which closes the packer's beat.
+     - bench run ``packet_ends``
+   * - R-14
+     - A status clear with no data packet behind it was applied only when a
+       later data packet completed, so ``irq`` stayed high.
+     - high
+     - Every configuration token passes in order to the egress and is applied
+       there once, with or without data behind it.
+     - bench run ``config``
+   * - R-15
+     - One-bit configuration tags were reused while older packets were still
+       in flight, so a packet's done took the interrupt enable of a later
+       configuration.
+     - high
+     - No tags are used. The configuration itself travels in order through
+       the partition to the egress, so the settings in force for a packet
+       are those applied before its TLAST beat.
+     - bench run ``config``

@@ -1,0 +1,204 @@
+Leland-RLD interface
+====================
+
+Leland-RLD decodes four ORC integer RLE v2 streams. Compressed bytes arrive
+on a 256-bit AXI4-Stream slave, tagged by stream in TDEST, and the decoded
+64-bit values leave on a 512-bit AXI4-Stream master. Stream ``s`` is decoded
+by partition ``u_part<s>``. This document states what is seen at the ports of
+``rld_top`` and of the partition ``rld_part``, fully enough to verify the
+block from its ports.
+
+Top ports
+---------
+
+All ports are synchronous to ``clk``. There is no asynchronous input.
+
+================== ===== ===== ==================================================
+Port               Dir   Width Use
+================== ===== ===== ==================================================
+clk                in    1     core clock, 943 ps (func), 10 ns (shift)
+rst_n              in    1     synchronous reset, active low
+s_axis_tvalid      in    1     ingress beat valid
+s_axis_tready      out   1     ingress ready (registered)
+s_axis_tdata       in    256   ingress bytes, byte ``b`` in bits ``8b+7:8b``
+s_axis_tkeep       in    32    valid bytes, contiguous from byte 0
+s_axis_tlast       in    1     last beat of a packet
+s_axis_tdest       in    2     stream number
+s_axis_tuser       in    1     the packet is a configuration packet
+m_axis_tvalid      out   1     egress beat valid
+m_axis_tready      in    1     egress ready
+m_axis_tdata       out   512   decoded values, value ``k`` in bits ``64k+63:64k``
+m_axis_tkeep       out   64    valid bytes, in whole 8-byte values
+m_axis_tlast       out   1     last beat of an output packet
+m_axis_tdest       out   2     stream number
+stat_busy          out   4     stream has work in the block
+stat_done          out   4     sticky, a data packet of the stream has completed
+stat_error         out   4     sticky, a packet of the stream had an error
+irq                out   1     interrupt, level
+scan_en            in    1     scan shift enable, 0 in functional mode
+scan_in            in    36    scan chain inputs
+scan_out           out   36    scan chain outputs
+================== ===== ===== ==================================================
+
+``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's four chains, and bits
+``8p+4`` to ``8p+11`` are the eight chains of partition ``p``. In the RTL the
+scan outputs are driven low, and the chains are stitched in the layout flow.
+``scan_en`` must be 0 in functional operation.
+
+Ingress
+-------
+
+The ingress follows AXI4-Stream. A beat is transferred on a rising edge where
+``s_axis_tvalid`` and ``s_axis_tready`` are both high. Beats of different
+streams may be interleaved in any order. The bytes of stream ``s`` are the
+bytes of its beats in order, with byte 0 of a beat first.
+
+* TKEEP must be contiguous from byte 0. Only a beat with TLAST set may be
+  partial. TKEEP of a beat without TLAST is ignored and all 32 bytes are taken.
+* A last beat may have TKEEP zero. It ends its packet and adds no byte.
+* TUSER must be equal on every beat of a packet. The block takes it from the
+  first beat of each packet of the stream.
+* A data packet (TUSER 0) holds whole ORC integer RLE v2 runs. The first byte
+  of the packet is the header of a run, and no run crosses the end of its
+  packet.
+* A configuration packet (TUSER 1) sets the stream's configuration. Only byte
+  0 of its first beat is read. If the first beat has no valid byte, byte 0 is
+  taken as zero. The other bytes and beats are discarded.
+
+The decoder reads each run as the ORC specification describes it (Apache ORC
+Specification v1, section "Integer Run Length Encoding, version 2"): short
+repeat, direct, patched base and delta, runs of 1 to 512 values of up to 64
+bits. In signed mode the short repeat and direct values and the delta base
+value are zigzag decoded. The delta base (the second varint of a delta header)
+is always zigzag decoded, and a delta width code of 0 means a fixed delta with
+no delta bits. A patched-base value is the base plus the data value with its
+patch placed above the data width, and a patch whose position lies at or
+beyond the run's length is ignored.
+
+Configuration byte
+~~~~~~~~~~~~~~~~~~
+
+=== ================== ===== ====================================================
+Bit Field              Reset Effect
+=== ================== ===== ====================================================
+0   signed             0     decode the stream's later data packets as signed
+1   done_irq_enable    0     ``stat_done[s]`` raises ``irq``
+2   error_irq_enable   0     ``stat_error[s]`` raises ``irq``
+3   clear_done         0     clear ``stat_done[s]`` once
+4   clear_error        0     clear ``stat_error[s]`` once
+7:5 reserved           0     ignored
+=== ================== ===== ====================================================
+
+A configuration packet acts on every data packet of its stream that follows
+it, and on none before it. The sign mode changes exactly at the packet
+boundary where the configuration packet stands. The interrupt enables and the
+clears take effect after the TLAST beat of every earlier data packet of the
+stream has been sent on the egress, and before the TLAST beat of any later
+one. A clear therefore never removes a done or an error of a later packet, and
+always removes those of earlier packets. This holds whether or not any data
+packet follows the configuration packet.
+
+Egress
+------
+
+The egress follows AXI4-Stream. Once ``m_axis_tvalid`` is high, the beat and
+its sidebands stay unchanged until the transfer, except under reset.
+
+Each data packet of stream ``s`` gives one output packet with TDEST ``s``. Its
+values are the packet's decoded values in order, eight to a beat, value ``k``
+of a beat in ``m_axis_tdata[64k+63:64k]``, starting at ``k = 0``. Every beat of
+the output packet holds eight values except the last, which holds the rest and
+has TLAST set. TKEEP has 8 bytes set for each value present, contiguous from
+byte 0. A data packet with no value gives one beat with TKEEP zero and TLAST.
+A configuration packet gives no egress beat.
+
+The beats of one stream leave in order. The order of beats between streams is
+free: the egress takes whole beats from the four streams in round robin among
+those ready, so the verification compares each stream on its own.
+
+Errors
+~~~~~~
+
+A packet has an error when a run header or run crosses the packet's end, when
+a patched-base run has a patch gap width plus patch width above 64, or when a
+delta header's varint has no last byte within 10 bytes. The values of the runs
+before the faulty run are sent. The faulty run and the rest of the packet are
+dropped, the output packet ends there with TLAST, and ``stat_error[s]`` is set
+with it. Decoding resumes at the next packet.
+
+Status and interrupt
+--------------------
+
+=========== =============================================================================
+Output      Behaviour
+=========== =============================================================================
+stat_busy   high while the stream has an accepted beat whose output has not all been sent
+stat_done   set when the TLAST beat of a data packet of the stream is sent
+stat_error  set when the TLAST beat of a data packet with an error is sent
+irq         OR over streams of (done and done_irq_enable) or (error and error_irq_enable)
+=========== =============================================================================
+
+The status bits and ``irq`` are registered, and show a transfer's effect at
+most 4 cycles after that transfer. ``stat_busy`` falls at most 16 cycles after
+the stream's last egress beat, once the stream has no accepted input left.
+
+Reset
+-----
+
+``rst_n`` is sampled on the rising edge of ``clk``. The shortest reset is one
+cycle: a single edge at which ``rst_n`` is sampled low resets the whole block.
+Every register of both levels enters and leaves reset on the same edge, three
+edges after the edge that samples ``rst_n``.
+
+* ``s_axis_tready`` is low in the cycle after the first edge that samples
+  ``rst_n`` low, and stays low until 4 edges after the first edge that
+  samples ``rst_n`` high. After that edge it is high while every partition
+  has room.
+* ``m_axis_tvalid`` is low in the cycle after the first edge that samples
+  ``rst_n`` low and stays low until the block has new output.
+* A reset discards every beat, value, status bit and configuration in the
+  block. The first beat of each stream after a reset must start a packet.
+
+Partition ports (``rld_part``)
+------------------------------
+
+Every port of ``rld_part`` is registered inside the partition, and the spine
+registers the other end, so no combinational path crosses the partition edge.
+The partition's parameters keep their defaults where it is placed.
+
+================= ===== ===== ===========================================================
+Port              Dir   Width Use
+================= ===== ===== ===========================================================
+clk               in    1     core clock
+rst_n             in    1     reset from the spine's reset pipeline, active low
+in_valid          in    1     a beat or a configuration token
+in_data           in    256   beat bytes, or the configuration byte in bits 7:0
+in_last           in    1     last beat of a data packet
+in_bytes          in    6     valid bytes of a last beat, 0 to 32
+in_config         in    1     the transfer is a configuration token
+in_credit         out   1     one stream-buffer row freed
+in_token_credit   out   1     one packet-queue entry freed
+out_count         out   2     values in ``out_data``, 0 to 2
+out_data          out   128   value 0 in bits 63:0, value 1 in bits 127:64
+out_last          out   1     the item ends a data packet
+out_error         out   1     with ``out_last``, the packet had an error
+out_config        out   1     the item is a configuration token, byte in ``out_data[7:0]``
+out_credit        in    1     one egress FIFO entry freed in the spine
+st_busy           out   1     the partition holds work
+scan_en           in    1     scan shift enable
+scan_in           in    8     scan chain inputs
+scan_out          out   8     scan chain outputs
+================= ===== ===== ===========================================================
+
+Ingress transfers: a data beat (``in_valid``, not ``in_config``) takes one
+stream-buffer row, and a last beat also takes one packet-queue entry. A
+configuration token (``in_valid`` and ``in_config``) takes one packet-queue
+entry and no row. The spine starts with 256 row credits and 16 packet-queue
+credits for each partition and sends only what its credits allow.
+
+Egress items: an item is present in a cycle where ``out_count`` is nonzero or
+``out_last`` or ``out_config`` is set. Items leave in stream order. A
+partition starts with 8 egress credits and sends an item only with a credit,
+and the spine returns one on ``out_credit`` for each item that leaves its FIFO.
+An item with ``out_count`` 0 and ``out_last`` set ends a packet whose values
+have already been sent.

@@ -1,0 +1,284 @@
+Leland-RLD plan
+===============
+
+Leland-RLD is a four-stream ORC integer RLE v2 decoder in ASAP7 at 1.06 GHz
+(943 ps). One partition design, ``rld_part``, decodes one stream. It is
+hardened once and placed four times around the spine of ``rld_top``, which
+steers the 256-bit ingress to the partitions and merges their output onto the
+512-bit egress. The ports and the behaviour seen at them are specified in the
+Leland-RLD interface document. This document is the specification of the
+design behind the ports, with its floorplan, clocking and the derivation of
+its main sizes.
+
+Levels, clock and modes
+-----------------------
+
+========= =========== ========================================================
+Level     Module      Instances
+========= =========== ========================================================
+top       ``rld_top`` one
+partition ``rld_part`` ``u_part0`` south-west (R0), ``u_part1`` north-west (R0),
+                      ``u_part2`` south-east (MY), ``u_part3`` north-east (MY)
+========= =========== ========================================================
+
+There is one clock, ``core_clk``, created on the port ``clk`` at both levels.
+The mode ``func`` runs it at 943 ps with ``scan_en`` at 0, and the mode
+``shift`` at 10 ns with ``scan_en`` at 1. Uncertainty is 30 ps for setup and
+8 ps for hold in both.
+
+Internal conventions
+--------------------
+
+Every module takes ``clk`` and an active-high synchronous reset ``rst``,
+except the two level tops, which take ``rst_n``. Positions in the stream
+buffer are byte addresses of 14 bits: bits 12:0 address the 8 KB buffer and
+bit 13 tells one lap from the next, so that a full buffer is told from an
+empty one. A word pointer is a position's bits 13:3 (11 bits), its bank is
+bits 4:3 and its row bits 12:5. Value indices are 12 bits. The run queue entry
+is the packed struct ``run_t`` of ``rld_pkg``.
+
+Partition pipeline
+------------------
+
+Ingress (``rld_ingress``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input register P1 holds every ingress port. A data beat in P1 is written
+in the same cycle to row ``write_row`` of all four banks, word ``j`` of the
+beat to bank ``j``, and ``write_row`` advances. The ingress write always wins
+its banks, so no read is granted in that cycle. A last beat also writes a
+packet-queue entry holding its row and byte count. A configuration token
+writes a packet-queue entry holding the configuration byte, and no row. The
+written position ``write_pos`` (rows written times 32) tells the skim unit how
+far the buffer is filled.
+
+Packet queue (``rld_packet_queue``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen entries of flops, with three pointers: the ingress writes, the skim
+unit completes, and the reorder read retires. An entry holds its kind (packet
+end or configuration token), the end row and byte count (0 to 32), the
+configuration byte, and, once the skim unit completes it, the value index at
+which the item stands and an error bit. The packet-queue credit returns to
+the spine only when the reorder read retires the entry, so the queue bounds
+every packet and token between ingress and egress.
+
+Skim unit (``rld_skim``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skim unit walks the run headers of the stream in order. It fetches four
+consecutive words, one from each bank, in one grant, which covers a header of
+up to 22 bytes at any byte offset. For each header it decides the run's
+encoding, width, length, the varint lengths of a delta header, the patched
+base fields, the byte position where the run's data starts, and the total
+length of the run. It writes one ``run_t`` into the run queue
+(``fakeregfile_64x64``, 64 entries) and allocates the run's value indices from
+a running 12-bit counter.
+
+A run is queued only when every byte of it lies below ``write_pos`` and, if
+its packet end is known, below that end. The packet end is known once the
+packet-queue entry at the skim pointer is a packet end. When the position
+reaches that end, the skim unit completes the entry with the current value
+index and moves to the first byte of the row after the end row, where the
+next packet starts. A run or header that crosses the end, a patched-base
+header whose gap width plus patch width exceeds 64, or a varint longer than
+10 bytes, sets the error bit of the packet's entry. The skim unit then skips
+to the packet end. A configuration token at the skim pointer sets the sign
+mode for the runs that follow, and is completed with the current value index.
+
+The skim unit reports its position (``skim_pos``), the byte position of the
+next header, to the row freeing logic.
+
+Run dispatch (``rld_dispatch``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher reads the run queue in order into a holding register and hands
+each run to the first lane that can take it. A lane takes a run while idle,
+and takes its next run while its current run is still being decoded, so that
+it can fetch the next run's first words before the current one ends.
+
+Decode lanes (``rld_lane``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``N_LANES`` lanes (three) decode one run each. A lane fetches 64-bit words
+through the lane-to-bank crossbar, keeps them in a window of at least 128 bits,
+and unpacks one value per cycle: it extracts the value's bits (big-endian
+within the byte stream, as ORC packs them), zigzag decodes it in signed mode,
+adds a patch above the data width and the base for patched base, or
+accumulates the delta. A patched-base lane keeps a second cursor on the patch
+list, which lies after the run's data, and reads patch entries as the values
+reach them. A fixed delta (width code 0) needs no data fetch.
+
+Each value is written to the reorder buffer at its index. A lane reports its
+current run's first index (its age) and the word pointer of the next data word
+it will fetch (its cursor).
+
+Lane-to-bank crossbar (``rld_bank_xbar``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank takes one access a cycle. A lane's request register, the
+arbitration and the SRAM address form one cycle: the request leaves a flop in
+the lane, the arbiter grants it combinationally, and the address and enable
+reach the bank's pins in the same cycle. The read data returns the next
+cycle. Arbitration per cycle:
+
+1. An ingress write takes all four banks.
+2. Otherwise the skim unit takes all four banks if it has waited two cycles.
+3. Otherwise each bank goes to the oldest lane that requests it, where age is
+   the lane's current run's first index counted from the reorder read index.
+4. The skim unit takes all four banks if no lane requested any of them.
+
+Row freeing (``rld_row_free``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row is freed once the oldest unfinished run's data cursor and the skim
+unit have both passed it. The freeing limit is the least, counted from the
+freed pointer, of ``skim_pos``, the cursor of every lane with a run, and the
+start of the run in the dispatcher's holding register. While the run queue
+holds a run that no lane or holding register has yet, the limit does not
+move. Rows below the limit's row are freed one a cycle, each returning a row
+credit on ``in_credit``.
+
+Reorder buffer (``rld_reorder``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four ``fakeregfile_128x64`` macros hold a window of 512 values from the read
+index: value ``i`` goes to macro ``i mod 4``, row ``(i / 4) mod 128``. A lane
+may write index ``i`` only when ``(i - read) mod 4096 < 512``. When two lanes
+address one macro in a cycle, the lane with the older run wins. A bitmap of
+512 flops marks written entries and is cleared as they are read.
+
+The read side sends up to two values a cycle in index order against egress
+credits, watching the packet-queue entry at the retire pointer:
+
+* a configuration token whose index equals the read index is sent as an item
+  with ``out_config``, and retired;
+* a packet end at index ``e`` stops the read at ``e``: the last value before
+  it is sent with ``out_last`` (alone if it is the odd one), and the entry is
+  retired;
+* a packet end whose index equals the read index, with no value left to send,
+  is sent as an item with ``out_count`` 0 and ``out_last`` (an empty packet, or
+  an end that the skim unit completed after the packet's values had left).
+
+A read and a write never meet on one row of a macro, because a row is read
+only after it is written and written again only after it is read.
+
+Egress register
+~~~~~~~~~~~~~~~
+
+The output register drives ``out_*``. The partition holds 8 egress credits,
+one spent for each item, and returned by ``out_credit``.
+
+Top pipeline
+------------
+
+To be completed with the spine's design.
+
+Sizes and margins
+-----------------
+
+Ingress bound
+~~~~~~~~~~~~~
+
+A beat accepted on edge ``t`` is in the input register R1 after ``t``. The
+station S1 holds it after ``t+1`` and the south partitions' P1 after ``t+2``,
+and the bank write takes place on edge ``t+3``. The north pair is reached
+through S2 one edge later, so its write takes place on edge ``t+4``. Both are
+within the bound of five cycles. Nothing after acceptance can stall, because
+the spine counts credits at acceptance.
+
+Credits and queues
+~~~~~~~~~~~~~~~~~~
+
+=================== ======= ====================================================
+Resource            Entries Reason
+=================== ======= ====================================================
+row credits         256     one per stream-buffer row, counted at acceptance
+packet-queue        16      one per packet end or token between ingress and egress
+run queue           64      the macro's depth
+egress credits      8       covers the credit loop of at most 7 cycles
+egress FIFO         8       one entry per egress credit
+reorder window      512     four macros of 128 rows
+=================== ======= ====================================================
+
+The egress credit loop runs from the partition's output register through the
+spine's input register and, for the south pair, one station into the FIFO,
+then from the FIFO read through a credit register and the station back to the
+partition's counter: at most 7 cycles, so 8 credits sustain an item every
+cycle. The packet queue holds entries from ingress to egress, about 20 cycles
+for an empty packet, so 16 entries limit only streams of packets shorter than
+a beat or so.
+
+Outline
+~~~~~~~
+
+The nine macros of a partition cover 4,167 um2. The partition's synthesized
+cells with scan flops come to about 4,000 um2, and clock tree, repair and the
+SRAM hold buffers add 10 to 25% by routing, so about 4,900 um2. At the target
+utilization of 56% the core is then 16,200 um2, or 90 x 180 um. The bank
+column is 168 um tall and the second column 162.4 um, so a core 180 um tall
+holds both with rows to spare at their ends. This estimate is rechecked after
+the first placement from the measured cell area.
+
+The top's die holds two partitions side by side with a spine of about 20 um
+between them, and two above each other with a gap of at most 10 um and a strip
+of at most 10 um at the south and north edges, about 200 x 390 um.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The block draws about 330 mW at the typical corner: the macros' clock energy
+of 1.345 pJ an edge plus the specified 3.5 mW for each single-port and 2.5 mW
+for each two-port macro come to about 66 mW a partition ungated, and registers,
+trees and logic to about 60 mW for the whole block. That is about 4.5 W/mm2.
+The static drop limit of 3% on each rail is shared as 0.8% inside the
+partition, fed at its M6 supply pins, and 2.2% at the top, fed at the bumps,
+since the two drops add. The bumps are taken at a 40 um pitch for each rail,
+VSS offset by 20 um in both directions, each modelled as the M9 points under a
+16 um pad. These figures are estimates until sign-off's power and ir checks
+have run.
+
+Memories
+--------
+
+========================== ======================= ==== ======= ==========================
+Use                        Macro                   Each Total   Size (um)
+========================== ======================= ==== ======= ==========================
+stream buffer bank         ``fakeram_256x64``      4    16      16.72 x 42.0
+run queue                  ``fakeregfile_64x64``   1    4       8.36 x 28.0
+reorder buffer             ``fakeregfile_128x64``  4    16      8.36 x 33.6
+========================== ======================= ==== ======= ==========================
+
+Each macro stands behind a wrapper (``rld_sram_256x64``, ``rld_regfile_64x64``,
+``rld_regfile_128x64``) that gates its clocks by its enables through the clock
+gate wrapper ``rld_clock_gate`` and holds its enables off while ``scan_en`` is
+high. The project's models of the three macros have the LEF's pins. A read
+returns the row's data after the clock edge that samples the address. The
+single-port bank returns the old data on a write. A two-port macro that reads
+and writes one row on one edge returns the old data.
+
+Testbench workload
+------------------
+
+The workload run drives all four streams at once and measures the decoded
+values per lane and cycle. It is fixed here before it is measured. Each
+stream sends 12 data packets of 1,024 values each, after one configuration
+packet: streams 1 and 3 are signed and streams 0 and 2 unsigned. The runs of
+a packet are drawn with these shares:
+
+============= ======== ================ ===================================
+Encoding      Runs     Length (values)  Widths
+============= ======== ================ ===================================
+short repeat  25%      3 to 10          1 to 3 bytes
+direct        35%      32 to 512        4 to 20 bits
+patched base  15%      128 to 512       data 8 to 16 bits, 1 to 8 patches
+delta         25%      32 to 512        0 (fixed) to 12 bits
+============= ======== ================ ===================================
+
+A run that would pass the packet's 1,024 values is cut to fit. The mix comes
+to about 1.6 compressed bytes a value, so the four streams together need about
+11 bytes of the ingress's 32 a cycle at the goal of 0.55 values a lane and
+cycle (6.6 values a cycle for twelve lanes), well within what the shared
+ingress supplies. Egress is always ready in this run. The window starts at
+the first egress beat and ends at the last, and the figure is the values sent
+divided by twelve lanes and the cycles of the window.

@@ -1,0 +1,33 @@
+module rld_sram_256x64 (
+  input logic clk,
+  input logic scan_en,
+  input logic enable,
+  input logic write,
+  input logic [7:0] address,
+  input logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic gated_clk;
+  logic macro_enable;
+
+  // no access while scan shifts
+  assign macro_enable = enable & ~scan_en;
+
+  rld_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(gated_clk),
+    .ce_in(macro_enable),
+    .we_in(write),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
+endmodule
