@@ -73,7 +73,11 @@ value are zigzag decoded. The delta base (the second varint of a delta header)
 is always zigzag decoded, and a delta width code of 0 means a fixed delta with
 no delta bits. A patched-base value is the base plus the data value with its
 patch placed above the data width, and a patch whose position lies at or
-beyond the run's length is ignored.
+beyond the run's length is ignored. Patch bits that would land above bit 63
+are dropped. A patch list that ends on a continuation entry (gap 255, patch 0)
+applies no further patch, and an entry with gap 0 after the first ends the
+list. A delta run of one value gives its base value alone, whatever its width
+code.
 
 Configuration byte
 ~~~~~~~~~~~~~~~~~~

@@ -275,9 +275,11 @@ patched base  15%      128 to 512       data 8 to 16 bits, 1 to 8 patches
 delta         25%      32 to 512        0 (fixed) to 12 bits
 ============= ======== ================ ===================================
 
-A run that would pass the packet's 1,024 values is cut to fit. The mix comes
-to about 1.6 compressed bytes a value, so the four streams together need about
-11 bytes of the ingress's 32 a cycle at the goal of 0.55 values a lane and
+A run that would pass the packet's 1,024 values is cut to fit: a short repeat
+cut below three values is sent as a direct run, and a delta run cut to one
+value as a fixed delta. The generated cases come to 1.24 compressed bytes a
+value, so the four streams together need about 8 bytes of the ingress's 32 a
+cycle at the goal of 0.55 values a lane and
 cycle (6.6 values a cycle for twelve lanes), well within what the shared
 ingress supplies. Egress is always ready in this run. The window starts at
 the first egress beat and ends at the last, and the figure is the values sent

@@ -1,0 +1,521 @@
+"""Writes the testbench's case files into tests/cases/ from fixed seeds."""
+
+import os
+import random
+import sys
+
+import rld_model as m
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+SIGNED_STREAMS = (1, 3)
+
+
+# value and run drawing
+
+def draw_value(rng, bits, signed):
+    if signed:
+        return rng.randint(-(1 << (bits - 1)), (1 << (bits - 1)) - 1)
+    return rng.getrandbits(bits)
+
+
+def unzigzag(stored):
+    return (stored >> 1) ^ -(stored & 1)
+
+
+def sized_stored(rng, size):
+    low = 0 if size == 1 else 1 << (8 * (size - 1))
+    return rng.randint(low, (1 << (8 * size)) - 1)
+
+
+def make_short_repeat(rng, count, size, signed):
+    stored = sized_stored(rng, size)
+    value = unzigzag(stored) if signed else stored
+    return m.short_repeat(value, count, size, signed)
+
+
+def make_direct(rng, length, width, signed):
+    return m.direct([draw_value(rng, width, signed) for _ in range(length)], width, signed)
+
+
+def patched_at(rng, length, width, positions, patch_width, gap_width, base_size, signed, beyond=0):
+    magnitude = rng.getrandbits(8 * base_size - 1)
+    base = -magnitude if signed and rng.random() < 0.5 else magnitude
+    data_values = [rng.getrandbits(width) for _ in range(length)]
+    positions = list(positions)
+
+    # patches beyond the run, where their gap fits
+    limit = (1 << gap_width) - 1
+    for _ in range(beyond):
+        previous = positions[-1] if positions else 0
+        position = max(previous, length - 1) + rng.randint(1, 40)
+        if gap_width < 8 and position - previous > limit:
+            break
+        positions.append(position)
+
+    patches = [(position, rng.randint(1, (1 << patch_width) - 1)) for position in positions]
+    entries = m.patch_entries(patches, gap_width)[:31]
+    while entries and entries[-1] == (255, 0):
+        entries.pop()
+    return m.patched_base(base, data_values, width, entries, patch_width, gap_width, base_size)
+
+
+def make_patched(rng, length, width, patch_count, signed, patch_width=None, gap_width=None, base_size=None):
+    if base_size is None:
+        base_size = rng.randint(1, 5)
+    positions = sorted(rng.sample(range(length), min(patch_count, length)))
+    widest_gap = max((b - a for a, b in zip([0] + positions, positions)), default=1)
+    if gap_width is None:
+        gap_width = 8 if widest_gap > 255 else max(1, widest_gap.bit_length())
+    if patch_width is None:
+        patch_width = rng.choice([w for w in m.WIDTHS if w + width <= 64 and w <= 24])
+    return patched_at(rng, length, width, positions, patch_width, gap_width, base_size, signed)
+
+
+def make_delta(rng, length, width, signed, negative=None, base_stored=None, delta_stored=None):
+    if width and length < 2:
+        width = 0
+    deltas = [rng.getrandbits(width) for _ in range(length - 2)] if width else []
+    if delta_stored is not None:
+        delta_base = unzigzag(delta_stored)
+    else:
+        delta_base = rng.randint(1, 1 << max(width, 4))
+        if negative is None:
+            negative = rng.random() < 0.5
+        if negative:
+            delta_base = -delta_base
+    if base_stored is not None:
+        base = unzigzag(base_stored) if signed else base_stored
+    elif signed:
+        base = rng.randint(-(1 << 31), 1 << 31)
+    elif width > 24:
+        base = rng.getrandbits(64)
+    else:
+        # unsigned runs stay above zero when they fall
+        base = rng.randint(length << (max(width, 4) + 1), 1 << 40)
+    return m.delta(base, delta_base, deltas, width, length, signed)
+
+
+# short repeat runs of exactly total bytes
+def fill_runs(rng, total, signed):
+    runs = []
+    while total:
+        if total == 1:
+            raise ValueError("one byte cannot hold a run")
+        take = 9 if total >= 11 else (5 if total == 10 else total)
+        runs.append(make_short_repeat(rng, rng.randint(3, 10), take - 1, signed))
+        total -= take
+    return runs
+
+
+def run_bytes(runs):
+    return sum(len(run.data) for run in runs)
+
+
+# the mixed workload
+
+WORKLOAD_SHARES = ((m.SHORT_REPEAT, 25), (m.DIRECT, 35), (m.PATCHED_BASE, 15), (m.DELTA, 25))
+
+
+def workload_run(rng, remaining, signed):
+    encoding = rng.choices([e for e, _ in WORKLOAD_SHARES], [w for _, w in WORKLOAD_SHARES])[0]
+    if encoding == m.SHORT_REPEAT:
+        length = min(rng.randint(3, 10), remaining)
+        # a repeat cut below three values goes out as a direct run
+        if length < 3:
+            return make_direct(rng, length, rng.randint(4, 20), signed)
+        return make_short_repeat(rng, length, rng.randint(1, 3), signed)
+    if encoding == m.DIRECT:
+        return make_direct(rng, min(rng.randint(32, 512), remaining), rng.randint(4, 20), signed)
+    if encoding == m.PATCHED_BASE:
+        length = min(rng.randint(128, 512), remaining)
+        return make_patched(rng, length, rng.randint(8, 16), rng.randint(1, 8), signed)
+    length = min(rng.randint(32, 512), remaining)
+    code = rng.randint(0, 11)
+    width = 0 if code == 0 else m.WIDTHS[code]
+    return make_delta(rng, length, width, signed)
+
+
+def workload_packet(rng, values, signed):
+    runs = []
+    remaining = values
+    while remaining:
+        run = workload_run(rng, remaining, signed)
+        runs.append(run)
+        remaining -= len(run.values)
+    return m.data_packet(runs, signed)
+
+
+def workload_streams(rng, packets, values):
+    streams = {}
+    for stream in range(4):
+        signed = stream in SIGNED_STREAMS
+        streams[stream] = [m.config_packet(m.CFG_SIGNED if signed else 0)]
+        streams[stream] += [workload_packet(rng, values, signed) for _ in range(packets)]
+    return streams
+
+
+def case_workload():
+    return workload_streams(random.Random(101), 12, 1024), None
+
+
+def case_backpressure():
+    rng = random.Random(102)
+    streams = workload_streams(rng, 3, 512)
+    gap_rng = random.Random(1102)
+    return streams, lambda: gap_rng.randint(0, 20)
+
+
+def case_reset():
+    return workload_streams(random.Random(103), 4, 1024), None
+
+
+# one encoding a stream
+
+def encodings_streams(rng, signed):
+    streams = {stream: [m.config_packet(m.CFG_SIGNED)] if signed else [] for stream in range(4)}
+
+    # short repeat: every size and count
+    for _ in range(3):
+        runs = [make_short_repeat(rng, count, size, signed) for size in range(1, 9) for count in range(3, 11)]
+        rng.shuffle(runs)
+        streams[0].append(m.data_packet(runs, signed))
+
+    # direct: every width, lengths from 1 to 512
+    for lengths in ((1, 2, 3, 512), (511, 7, 8, 9), (None,), (None,)):
+        runs = []
+        for index, width in enumerate(m.WIDTHS):
+            length = lengths[index % len(lengths)] or rng.randint(1, 300)
+            runs.append(make_direct(rng, length, width, signed))
+        rng.shuffle(runs)
+        streams[1].append(m.data_packet(runs, signed))
+
+    # patched base: every data width, base size, gap width and patch width
+    patch_widths = [w for w in m.WIDTHS if w <= 56]
+    for packet in range(3):
+        runs = []
+        for index, width in enumerate(m.WIDTHS):
+            length = (1, 512, None)[(index + packet) % 3] or rng.randint(2, 400)
+            gap_width = (index + packet) % 8 + 1
+            base_size = (index + 3 * packet) % 8 + 1
+            patch_width = patch_widths[(index * 7 + packet * 11) % len(patch_widths)]
+            patch_width = min(patch_width, 64 - gap_width)
+            patch_width = max(w for w in m.WIDTHS if w <= patch_width)
+            if width + patch_width <= 64:
+                count = rng.randint(0, 10 if gap_width < 8 else 6)
+                limit = (1 << gap_width) - 1
+                positions = []
+                position = rng.randint(0, min(limit, length - 1))
+                while len(positions) < count and position < length:
+                    positions.append(position)
+                    position += rng.randint(1, limit if gap_width < 8 else 600)
+                beyond = rng.randint(0, 2) if gap_width >= 4 else 0
+            else:
+                # the patch would pass bit 63, so it is placed beyond the run
+                positions, beyond = [], 1
+            run = patched_at(rng, length, width, positions, patch_width, gap_width, base_size, signed, beyond)
+            runs.append(run)
+        rng.shuffle(runs)
+        streams[2].append(m.data_packet(runs, signed))
+
+    # delta: fixed and every packed width, both delta base signs
+    delta_widths = (0,) + m.WIDTHS[1:]
+    for packet in range(3):
+        runs = []
+        for index, width in enumerate(delta_widths):
+            length = (2, 512, None, 3)[(index + packet) % 4] or rng.randint(1, 300)
+            if width == 0 and packet == 0:
+                length = 1
+            negative = (index + packet) % 2 == 1
+            if width >= 40:
+                base_stored = rng.getrandbits(64)
+                delta_stored = (rng.getrandbits(64) & ~1) | int(negative)
+                runs.append(make_delta(rng, length, width, signed, base_stored=base_stored,
+                                       delta_stored=delta_stored))
+            else:
+                runs.append(make_delta(rng, length, width, signed, negative=negative))
+        rng.shuffle(runs)
+        streams[3].append(m.data_packet(runs, signed))
+    return streams
+
+
+def case_encodings_unsigned():
+    return encodings_streams(random.Random(201), False), None
+
+
+def case_encodings_signed():
+    return encodings_streams(random.Random(202), True), None
+
+
+# long and short runs
+
+def case_long_runs():
+    rng = random.Random(301)
+    streams = {}
+    for stream in range(4):
+        signed = stream in SIGNED_STREAMS
+        packets = [m.config_packet(m.CFG_SIGNED if signed else 0)]
+        for _ in range(3):
+            runs = [
+                make_direct(rng, 512, 64, signed),
+                make_patched(rng, 512, 56, 8, signed, patch_width=8, base_size=8),
+                make_direct(rng, 512, rng.choice((40, 48, 56)), signed),
+                make_patched(rng, 512, rng.choice((40, 48)), 20, signed, patch_width=16, gap_width=8),
+            ]
+            rng.shuffle(runs)
+            packets.append(m.data_packet(runs, signed))
+        streams[stream] = packets
+    return streams, None
+
+
+def case_short_runs():
+    rng = random.Random(302)
+    streams = {}
+    for stream in range(4):
+        signed = stream in SIGNED_STREAMS
+        packets = [m.config_packet(m.CFG_SIGNED if signed else 0)]
+        for kind in ((0, 1, 2), (2, 0, 1), (1, 2, 0), (2, 1, 0))[stream]:
+            runs = []
+            for index in range(600):
+                repeat = kind == 0 or (kind == 2 and index % 2 == 0)
+                if repeat:
+                    runs.append(make_short_repeat(rng, 3, rng.randint(1, 8), signed))
+                else:
+                    runs.append(make_direct(rng, 1, rng.choice(m.WIDTHS), signed))
+            packets.append(m.data_packet(runs, signed))
+        streams[stream] = packets
+    return streams, None
+
+
+# delta header lengths and offsets
+
+def varint_stored(rng, size):
+    low = 0 if size == 1 else 1 << (7 * (size - 1))
+    return rng.randint(low, min((1 << (7 * size)) - 1, m.MASK64))
+
+
+def case_delta_varints():
+    rng = random.Random(401)
+    streams = {}
+    for stream in range(4):
+        signed = stream >= 2
+        packets = [m.config_packet(m.CFG_SIGNED if signed else 0)]
+        combinations = [(offset, base_size, delta_size)
+                        for offset in range(8) for base_size in range(1, 11) for delta_size in range(1, 11)]
+        rng.shuffle(combinations)
+        for start in range(0, len(combinations), 100):
+            runs = []
+            for number, (offset, base_size, delta_size) in enumerate(combinations[start:start + 100]):
+                shift = (offset - run_bytes(runs)) % 8
+                if shift:
+                    runs += fill_runs(rng, shift + 8 if shift == 1 else shift, signed)
+                fixed = (number + stream) % 2 == 0
+                width = 0 if fixed else rng.choice((2, 3, 4, 8, 12, 16))
+                length = rng.randint(1 if fixed else 2, 12)
+                base_stored = varint_stored(rng, base_size)
+                delta_stored = varint_stored(rng, delta_size)
+                # the delta base sign alternates with the low bit of its zigzag form
+                if delta_size > 1:
+                    delta_stored = (delta_stored & ~1) | (number // 2 % 2)
+                run = make_delta(rng, length, width, signed, base_stored=base_stored, delta_stored=delta_stored)
+                if run_bytes(runs) % 8 != offset:
+                    raise AssertionError("delta run off its offset")
+                if run.data[2:2 + base_size + delta_size] != m.varint(base_stored) + m.varint(delta_stored):
+                    raise AssertionError("varint sizes differ from the plan")
+                runs.append(run)
+            packets.append(m.data_packet(runs, signed))
+        streams[stream] = packets
+    return streams, None
+
+
+# buffer fill and reorder window
+
+def case_fill():
+    rng = random.Random(501)
+    packets = []
+    for _ in range(2):
+        runs = [make_direct(rng, 512, 64, False) for _ in range(4)]
+        packets.append(m.data_packet(runs, False))
+    return {2: packets}, None
+
+
+def case_window():
+    rng = random.Random(502)
+    streams = {}
+    for stream in range(4):
+        signed = stream in SIGNED_STREAMS
+        packets = [m.config_packet(m.CFG_SIGNED if signed else 0)]
+        for _ in range(5):
+            runs = [make_direct(rng, 512, rng.randint(1, 4), signed) for _ in range(3)]
+            packets.append(m.data_packet(runs, signed))
+        streams[stream] = packets
+    return streams, None
+
+
+# configuration packets
+
+def mixed_runs(rng, values, signed):
+    runs = []
+    while values > 0:
+        choice = rng.randrange(4)
+        if choice == 0:
+            run = make_short_repeat(rng, min(10, max(3, values)), rng.randint(1, 8), signed)
+        elif choice == 1:
+            run = make_direct(rng, min(values, rng.randint(1, 300)), rng.choice(m.WIDTHS), signed)
+        elif choice == 2:
+            run = make_patched(rng, min(values, rng.randint(1, 300)), rng.randint(4, 20), rng.randint(0, 6), signed)
+        else:
+            run = make_delta(rng, min(values, rng.randint(1, 300)), rng.choice((0, 2, 5, 9, 16)), signed)
+        runs.append(run)
+        values -= len(run.values)
+    return runs
+
+
+# the last run keeps only its first bytes
+def cut_packet(runs, keep):
+    data, _ = m.join_runs(runs[:-1])
+    return m.Packet(data + runs[-1].data[:keep])
+
+
+def case_config():
+    rng = random.Random(601)
+    streams = {}
+    for stream in range(4):
+        # the same bytes are sent signed and then unsigned
+        runs = mixed_runs(rng, 2000, True)
+        long_packet = m.join_runs(runs)[0]
+        # stream 1 fails in its first run, so its error packet has no value
+        error_runs = [] if stream == 1 else mixed_runs(rng, 60, False)
+        error_runs.append(make_direct(rng, 100, 12, False))
+        error_packet = cut_packet(error_runs, rng.randint(1, len(error_runs[-1].data) - 1))
+        clean = m.data_packet(mixed_runs(rng, 50, False), False)
+
+        c1 = m.config_packet(m.CFG_CLEAR_DONE)
+        if stream == 3:
+            c1 = m.config_packet(m.CFG_CLEAR_DONE | m.CFG_ERROR_IRQ_ENABLE)
+        if stream == 2:
+            c1 = m.config_packet(m.CFG_CLEAR_DONE, bytes(rng.getrandbits(8) | 1 for _ in range(40)))
+        c2 = m.CFG_CLEAR_ERROR | m.CFG_DONE_IRQ_ENABLE
+        if stream == 0:
+            c2 |= m.CFG_ERROR_IRQ_ENABLE
+        packets = [
+            m.config_packet(m.CFG_SIGNED | m.CFG_DONE_IRQ_ENABLE),
+            m.data_packet(runs, True),
+            c1,
+            m.Packet(long_packet),
+            error_packet,
+            m.config_packet(c2),
+            clean,
+        ]
+        if stream == 3:
+            packets.append(m.empty_config_packet())
+        packets.append(m.config_packet(m.CFG_CLEAR_DONE))
+        streams[stream] = packets
+    return streams, None
+
+
+# packet ends and errors
+
+def case_packet_ends():
+    rng = random.Random(701)
+    streams = {stream: [] for stream in range(4)}
+
+    def clean(values):
+        return m.data_packet(mixed_runs(rng, values, False), False)
+
+    # stream 0: cut run, empty packet, even and odd counts, late ends
+    s = streams[0]
+    s.append(cut_packet([make_short_repeat(rng, 5, 2, False), make_direct(rng, 100, 8, False)], 40))
+    s.append(m.data_packet([make_direct(rng, 107, 9, False)], False))
+    s.append(m.Packet(b""))
+    s.append(m.data_packet([make_direct(rng, 108, 9, False)], False))
+    s.append(m.Packet(b""))
+    s.append(m.Packet(b""))
+    runs = [make_direct(rng, 40, 7, False), make_delta(rng, 30, 4, False)]
+    runs += fill_runs(rng, 96 - run_bytes(runs), False)
+    s.append(m.data_packet(runs, False, late_end=True))
+    s.append(m.data_packet([make_direct(rng, 60, 4, False)], False, late_end=True))
+    s.append(m.data_packet([make_direct(rng, 60, 4, False)], False))
+    for tail in range(1, 32):
+        runs = fill_runs(rng, 64 + tail, False)
+        s.append(m.data_packet(runs, False))
+
+    # stream 1: headers and runs cut after earlier runs were queued
+    s = streams[1]
+    earlier = mixed_runs(rng, 400, False)
+    s.append(cut_packet(earlier + [make_direct(rng, 200, 16, False)], 150))
+    s.append(clean(30))
+    s.append(cut_packet([make_direct(rng, 20, 5, False)], 1))
+    for run, keep in ((make_direct(rng, 8, 3, False), 1),
+                      (make_short_repeat(rng, 4, 8, False), 5),
+                      (make_patched(rng, 50, 8, 3, False), 3),
+                      (make_patched(rng, 50, 8, 3, False, base_size=4), 6),
+                      (make_patched(rng, 50, 8, 3, False), None),
+                      (make_delta(rng, 20, 4, False, base_stored=1 << 40), 4),
+                      (make_delta(rng, 20, 4, False, delta_stored=1 << 30), 9)):
+        runs = mixed_runs(rng, rng.randint(9, 40), False) + [run]
+        s.append(cut_packet(runs, len(run.data) - 1 if keep is None else keep))
+        s.append(clean(rng.randint(1, 20)))
+
+    # stream 2: patched-base widths at and above 64
+    s = streams[2]
+    good = make_short_repeat(rng, 7, 2, False)
+    for gap_width in (1, 4, 8):
+        patch_code = 31
+        header = bytes([0x80 | (4 << 1), 0x13, (1 << 5) | patch_code, ((gap_width - 1) << 5) | 2])
+        body = bytes(rng.getrandbits(8) for _ in range(40))
+        s.append(m.Packet(good.data + header + body + good.data))
+        s.append(clean(15))
+    s.append(m.data_packet([patched_at(rng, 30, 8, [0, 9, 29], 56, 8, 2, False)], False))
+    s.append(m.data_packet([patched_at(rng, 30, 6, [3], 48, 6, 3, False, beyond=2)], False))
+
+    # stream 3: varints without a last byte, then legal 10-byte varints
+    s = streams[3]
+    s.append(m.config_packet(m.CFG_SIGNED))
+    for which in range(2):
+        prefix = m.join_runs(mixed_runs(rng, 25, True))[0]
+        header = bytes([0xC0 | (3 << 1), 0x09])
+        stuck = bytes([0x80 | rng.getrandbits(7) for _ in range(10)]) + bytes([0x05, 0x06])
+        body = stuck if which == 0 else m.varint(12345) + stuck
+        s.append(m.Packet(prefix + header + body + bytes(20)))
+        s.append(m.data_packet(mixed_runs(rng, 12, True), True))
+    long_varints = make_delta(rng, 9, 4, True, base_stored=m.MASK64, delta_stored=(1 << 63) | 5)
+    s.append(m.data_packet([long_varints], True))
+    s.append(m.empty_config_packet())
+    s.append(m.Packet(b""))
+    return streams, None
+
+
+CASES = {
+    "workload": case_workload,
+    "encodings_unsigned": case_encodings_unsigned,
+    "encodings_signed": case_encodings_signed,
+    "long_runs": case_long_runs,
+    "short_runs": case_short_runs,
+    "delta_varints": case_delta_varints,
+    "backpressure": case_backpressure,
+    "fill": case_fill,
+    "config": case_config,
+    "packet_ends": case_packet_ends,
+    "window": case_window,
+    "reset": case_reset,
+}
+
+
+def main(names):
+    os.makedirs(CASE_DIR, exist_ok=True)
+    print(f"{'case':20} {'in':>6} {'out':>6} {'events':>6} {'values':>7} {'bytes':>7} {'kB':>6}")
+    for seed, name in enumerate(CASES):
+        if names and name not in names:
+            continue
+        streams, gaps = CASES[name]()
+        beats, egress, events = m.block_model(streams, gaps, seed=9000 + seed)
+        m.write_case(CASE_DIR, name, beats, egress, events)
+        values = sum(event.values for event in events if event.kind == 1)
+        data_bytes = sum(len(p.payload) for packets in streams.values() for p in packets if not p.config)
+        size = sum(os.path.getsize(os.path.join(CASE_DIR, f"{name}.{suffix}.hex"))
+                   for suffix in ("in", "out", "events", "len"))
+        print(f"{name:20} {len(beats):6} {len(egress):6} {len(events):6} {values:7} {data_bytes:7} {size // 1024:6}")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
