@@ -143,7 +143,9 @@ irq         OR over streams of (done and done_irq_enable) or (error and error_ir
 =========== =============================================================================
 
 The status bits and ``irq`` are registered, and show a transfer's effect at
-most 4 cycles after that transfer. ``stat_busy`` falls at most 16 cycles after
+most 4 cycles after that transfer. A configuration packet's enables and clears
+take effect at most 64 cycles after the later of its last beat's acceptance
+and the TLAST transfer of the stream's previous data packet. ``stat_busy`` falls at most 16 cycles after
 the stream's last egress beat, once the stream has no accepted input left.
 
 Reset
