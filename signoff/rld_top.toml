@@ -1,0 +1,42 @@
+include = "signoff/rld_top.limits.toml"
+design = "designs/rld_top.json"
+
+[files]
+synth = "build/flow/rld_top/synth/netlist.v"
+def = "build/flow/rld_top/final.def"
+gds = "build/flow/rld_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rld_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rld_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "rld_part"
+lef = "build/flow/rld_part/abstract/rld_part.lef"
+gds = "build/flow/rld_part/final.gds"
+lib = { slow = "build/flow/rld_part/abstract/rld_part_SS.lib", typical = "build/flow/rld_part/abstract/rld_part_TT.lib", fast = "build/flow/rld_part/abstract/rld_part_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched by the layout flow"
+
+[power]
+workload = "test=workload"
