@@ -1,0 +1,84 @@
+# sign-off names the mode, the layout flow runs with both paths open
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# core clock
+set period 943
+if {$mode eq "shift"} {
+  set period 10000
+}
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# test mode
+if {$mode eq "func"} {
+  # functional mode: scan shift is off
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # shift mode: the chains shift on every clock
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # scan_en moves only between shift and capture, which run on the 10 ns shift clock, so its paths are given ten
+  # periods here, where it is left free for the repair of the shift paths
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  # its hold check stays on the launching edge
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
+# port electrical
+# views for the top are written without drivers, since a driver on clk would be counted into every arc
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# memories have a typical view only
+set memories [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# port budgets against the mean clock arrival inside the partition
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# reset
+set_input_delay {*}$outside -max 566 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# ingress
+set ingress [get_ports {in_valid in_data[*] in_last in_bytes[*] in_config}]
+set_input_delay {*}$outside -max 566 $ingress
+set_input_delay {*}$outside -min 0 $ingress
+set ingress_credits [get_ports {in_credit in_token_credit}]
+set_output_delay {*}$outside -max 566 $ingress_credits
+set_output_delay {*}$outside -min 0 $ingress_credits
+
+# egress
+set egress [get_ports {out_count[*] out_data[*] out_last out_error out_config}]
+set_output_delay {*}$outside -max 566 $egress
+set_output_delay {*}$outside -min 0 $egress
+set_input_delay {*}$outside -max 566 [get_ports out_credit]
+set_input_delay {*}$outside -min 0 [get_ports out_credit]
+
+# status
+set_output_delay {*}$outside -max 566 [get_ports st_*]
+set_output_delay {*}$outside -min 0 [get_ports st_*]
+
+# scan
+set scan_budget 566
+if {$mode eq "shift"} {
+  set scan_budget 2000
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,2 @@
+detailed_placement
+check_placement -verbose

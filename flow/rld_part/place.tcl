@@ -1,0 +1,1 @@
+global_placement -timing_driven -routability_driven -density $place_density

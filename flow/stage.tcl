@@ -1,0 +1,9 @@
+source flow/setup.tcl
+
+set output $::env(STAGE_OUTPUT)
+file mkdir [file dirname $output]
+source $::env(STAGE_SCRIPT)
+
+write_db $output.odb
+write_def $output.def
+write_verilog -remove_cells [list $tap_cell] $output.v
