@@ -81,7 +81,7 @@ $(P)/3_2_checks.stamp: $(P)/3_2_stitch.odb FORCE
 	@$(stamp) $@ $(P)/3_2_stitch.odb flow/checks.tcl $(FLOW_FILES) flow/rld_part/setup.tcl constraints/rld_part.sdc
 
 equivalence-part: $(P)/3_2_stitch.odb
-	$(call equivalence,rld_part,$(P)/eqcheck,$(RTL),$(P)/3_2_stitch.v,$(P)/synth)
+	$(call equivalence,rld_part,$(P)/equivalence,$(RTL),$(P)/3_2_stitch.v,$(P)/synth)
 
 check-floorplan: $(P)/3_4_detail.odb
 	scripts/check_floorplan.py $(P)/3_4_detail.def flow/rld_part/setup.tcl $(KIT_LEFS)
