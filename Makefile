@@ -122,3 +122,61 @@ $(eval $(call report_rules,rld_top,$(T),$(P)/abstract/rld_part.lef))
 # the checks of the continuous-integration flow must fail on a layout broken for each of them
 test-ci-checks: $(P)/3_2_stitch.odb
 	LAYOUT="$(layout_command)" scripts/test_ci_checks.sh $(P)/3_2_stitch.odb $(P)/ci_checks_test
+
+# continuous integration: the model's tests, the function checks of both levels, the partition's flow through
+# global placement with its checks, equivalence of that netlist with the RTL, and the early constraint checks
+SIGNOFF = signoff run -j 8
+CHECKS = build/signoff
+.PHONY: ci ci-model ci-function ci-early
+ci: ci-model ci-function ci-flow test-ci-checks equivalence-part check-floorplan test-check-floorplan ci-early
+
+ci-model:
+	python3 tests/test_model.py
+
+ci-function:
+	$(SIGNOFF) signoff/rld_part.toml --only lock,design,bench,mutants --out $(CHECKS)/rld_part.function
+	$(SIGNOFF) signoff/rld_top.toml --only lock,design,bench,mutants --out $(CHECKS)/rld_top.function
+
+# the partition is judged on the layout that it placed, the top on its synthesized netlist
+ci-early: $(P)/3_2_stitch.odb $(T)/synth/netlist.v
+	$(SIGNOFF) signoff/rld_part.toml --early $(P)/3_2_stitch.def --out $(CHECKS)/rld_part.early
+	$(SIGNOFF) signoff/rld_top.toml --early $(T)/synth/netlist.v --out $(CHECKS)/rld_top.early
+
+# clock tree, routing, fill and the GDS of the partition, each stage timed at the slow and fast corners together:
+# $(call routed_stage_rules,block,stage,input,script)
+define routed_stage_rules
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	$$(call layout,$(1),$(3),$(4),$(BUILD)/$(1)/$(2))
+$(BUILD)/$(1)/$(2).stamp: $(3) $(STAGE_EXTRA_$(1)) FORCE
+	@$(stamp) $$@ $(3) $(4) $(FLOW_FILES) flow/corners.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(STAGE_EXTRA_$(1))
+endef
+
+$(eval $(call routed_stage_rules,rld_part,4_1_cts,$(P)/3_4_detail.odb,flow/rld_part/cts.tcl))
+$(eval $(call routed_stage_rules,rld_part,5_1_global_route,$(P)/4_1_cts.odb,flow/global_route.tcl))
+$(eval $(call routed_stage_rules,rld_part,5_2_route,$(P)/5_1_global_route.odb,flow/detail_route.tcl))
+$(eval $(call routed_stage_rules,rld_part,6_final,$(P)/5_2_route.odb,flow/final.tcl))
+
+.PHONY: route-part
+route-part: $(P)/6_report.txt $(P)/6_final.gds
+
+# timing of the final layout on extracted parasitics, both corners
+$(P)/6_report.txt: $(P)/6_report.stamp
+	REPORT_FILE=$@ $(call layout_script,rld_part,$(P)/6_final.odb,flow/final_report.tcl,$(P)/6_report.log)
+	head -3 $@
+$(P)/6_report.stamp: $(P)/6_final.odb FORCE
+	@$(stamp) $@ $(P)/6_final.odb flow/final_report.tcl flow/corners.tcl $(FLOW_FILES) flow/rld_part/setup.tcl \
+	  constraints/rld_part.sdc
+
+# GDS: the routed DEF with the kit's cell layouts; the memories have no layout of their own and stay empty
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_TECH_LEF := $(shell printf '%s\n' 'source flow/kit.tcl' 'puts $$tech_lef' | tclsh)
+KIT_GDS := $(shell printf '%s\n' 'source flow/kit.tcl' \
+  'puts [lmap flavor $$flavors { string cat $$platform/gds/asap7sc7p5t_28_ $$flavor _220121a.gds }]' | tclsh)
+KIT_LYT := $(shell printf '%s\n' 'source flow/kit.tcl' 'puts $$platform/KLayout/asap7.lyt' | tclsh)
+$(P)/6_final.gds: $(P)/6_gds.stamp
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(P)/6_final.def --top rld_part --tech $(KIT_LYT) \
+	  --lef $(KIT_TECH_LEF) $(KIT_LEFS) --gds $(KIT_GDS) --allow-empty 'fake.*' --output $@ > $@.log 2>&1 || \
+	  { tail -20 $@.log; false; }
+	tail -1 $@.log
+$(P)/6_gds.stamp: $(P)/6_final.odb FORCE
+	@$(stamp) $@ $(P)/6_final.def flow/gds.py $(KIT_LYT) $(KIT_GDS)

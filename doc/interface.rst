@@ -45,6 +45,25 @@ scan_out           out   36    scan chain outputs
 scan outputs are driven low, and the chains are stitched in the layout flow.
 ``scan_en`` must be 0 in functional operation.
 
+Port timing
+~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the block's port registers. Every
+input is driven by a BUFx4_ASAP7_75t_R and every output loads 5 fF.
+
+=========================== ================ ================ =================
+Ports                       func input (ps)  func output (ps) shift (ps)
+=========================== ================ ================ =================
+``rst_n``, ingress, ready   380              470              as func
+egress                      380              470              as func
+``stat_*``, ``irq``                          500              as func
+``scan_en``, ``scan_in``    380                               2,000
+``scan_out``                                 not timed        2,000
+=========================== ================ ================ =================
+
+In functional mode ``scan_out`` carries no result, so only its hold is timed.
+Shift runs at 10 ns.
+
 Ingress
 -------
 

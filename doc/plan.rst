@@ -73,7 +73,9 @@ encoding, width, length, the varint lengths of a delta header, the patched
 base fields, the byte position where the run's data starts, and the total
 length of the run. It writes one ``run_t`` into the run queue
 (``fakeregfile_64x64``, 64 entries) and allocates the run's value indices from
-a running 12-bit counter.
+a running 12-bit counter. The run queue counts as full while the skim unit is
+3,072 or more values ahead of the reorder read, which keeps every index in
+flight unambiguous in 12 bits.
 
 A run is queued only when every byte of it lies below ``write_pos`` and, if
 its packet end is known, below that end. The packet end is known once the
@@ -124,8 +126,10 @@ cycle. Arbitration per cycle:
 
 1. An ingress write takes all four banks.
 2. Otherwise the skim unit takes all four banks if it has waited two cycles.
-3. Otherwise each bank goes to the oldest lane that requests it, where age is
-   the lane's current run's first index counted from the reorder read index.
+3. Otherwise each bank goes to the oldest lane that requests it. A lane's age
+   is the index of its oldest value not yet written, counted from 512 below
+   the reorder read index, so a run that the read has already entered still
+   counts as the oldest.
 4. The skim unit takes all four banks if no lane requested any of them.
 
 Row freeing (``rld_row_free``)
@@ -134,9 +138,11 @@ Row freeing (``rld_row_free``)
 A row is freed once the oldest unfinished run's data cursor and the skim
 unit have both passed it. The freeing limit is the least, counted from the
 freed pointer, of ``skim_pos``, the cursor of every lane with a run, and the
-start of the run in the dispatcher's holding register. While the run queue
-holds a run that no lane or holding register has yet, the limit does not
-move. Rows below the limit's row are freed one a cycle, each returning a row
+start of the run in the dispatcher's holding register. While the holding
+register is empty and the run queue holds runs, the limit does not move. A
+lane cursor that lies behind the freed pointer (a lane stepping back to its
+held run's first word) counts as distance zero, so freeing stops rather than
+wrapping. Rows below the limit's row are freed one a cycle, each returning a row
 credit on ``in_credit``.
 
 Reorder buffer (``rld_reorder``)
@@ -145,7 +151,8 @@ Reorder buffer (``rld_reorder``)
 Four ``fakeregfile_128x64`` macros hold a window of 512 values from the read
 index: value ``i`` goes to macro ``i mod 4``, row ``(i / 4) mod 128``. A lane
 may write index ``i`` only when ``(i - read) mod 4096 < 512``. When two lanes
-address one macro in a cycle, the lane with the older run wins. A bitmap of
+address one macro in a cycle, the older lane wins, by the age of the
+crossbar's rule. A bitmap of
 512 flops marks written entries and is cleared as they are read.
 
 The read side sends up to two values a cycle in index order against egress
@@ -172,7 +179,106 @@ one spent for each item, and returned by ``out_credit``.
 Top pipeline
 ------------
 
-To be completed with the spine's design.
+Ingress (``rld_ingress_steer``, ``rld_credit_counter``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input register R1 at the south edge takes a beat when ``s_axis_tvalid``
+and ``s_axis_tready`` are high. The station S1 beside the south pair's ingress
+pins drives ``u_part0`` and ``u_part2``, and the station S2 after it drives the
+north pair. A beat becomes ``in_data``, ``in_last`` and ``in_bytes`` (the count
+of TKEEP on a last beat, else 32). The first beat of a configuration packet
+becomes a token with its byte 0, and the packet's other beats are dropped.
+
+Each partition has two credit counters in the spine, 256 rows and 16
+packet-queue entries, decremented when a beat is accepted and incremented by
+``in_credit`` and ``in_token_credit``. ``s_axis_tready`` is a register, high
+only while every partition can take the largest beat (one row and one entry)
+after the beats accepted in the cycle are counted.
+
+Egress (``rld_egress_link``, ``rld_egress_fifo``, ``rld_packer``, ``rld_egress_arbiter``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's ``out_*`` is registered at the spine, the south pair's
+through one more station on the way north, and enters a FIFO of 8 items,
+which returns one ``out_credit`` for each item that leaves it. A packer per
+stream builds 512-bit beats of up to eight values and closes a beat at eight
+values or at ``out_last``. An item of no value with ``out_last`` closes the
+held beat, or makes an empty beat with TLAST if none is held. A configuration
+item waits at the packer until the stream's earlier beats have been
+transferred, and then applies its enables and clears. A round-robin arbiter
+sends whole beats from the four packers into the output register at the north
+edge.
+
+Status and reset (``rld_status``, ``rld_reset_pipe``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stat_done`` and ``stat_error`` are set when a TLAST beat is transferred, and
+cleared by configuration items. ``stat_busy`` is the OR of the partition's
+``st_busy``, its outstanding credits, its egress link, FIFO and packer.
+Status and ``irq`` are registered at the north edge.
+
+``rst_n`` is registered at the south edge and pipelined in three stages to
+the spine's registers, and in two to each partition's pin, which the
+partition registers once more, so every register of both levels enters and
+leaves reset on the same edge. The ingress and egress enables take ``rst_n``
+from the pin, so that ``s_axis_tready`` and ``m_axis_tvalid`` fall on the edge
+that first samples it low.
+
+Floorplan
+---------
+
+The partition's core is 92.1 x 184.1 um (run 5), its long edge on the spine.
+In the west placement the four banks stand in one column on the west edge and
+the run queue and the four reorder macros in a second column beside them, run
+queue to the south, every macro with its pins toward the spine. Both columns
+are centred in height, so the strips above and below them stay narrow. The
+logic region between the second column and the spine edge holds the ingress
+register and the write steering to the south, the lanes and the crossbar in
+the middle, and the reorder read and output register to the north. All
+signal and clock pins sit on the spine edge on M4 and M6, from south to north
+in the order ingress, clock, reset, credits and status, scan, egress. The
+east pair is mirrored about a vertical axis, which keeps every pin's height.
+
+The top's die is 224.4 x 395.6 um (run 6). The partitions sit at the four
+corners on the routing grid, the west pair as drawn and the east pair
+mirrored, with a spine of 40 um between them, widened from the 20 um of the
+first estimate because global routing overflowed along it (see the runs'
+record on the spine width). Ingress, clock, reset and scan pins are on the
+south edge around the spine, and egress, status and ``irq`` on the north edge.
+
+Clock
+-----
+
+``clk`` enters at the south edge centre. The top's tree is to run a trunk to
+the die centre and balanced branches from there to the four partition clock
+pins at the middle of each spine edge, the south and north port registers and
+the rest of the spine, so that the port registers at both edges sit within 30
+ps of their mean at every corner. Inside a partition one tree serves the
+registers and the memories' clock gates. Synthesis infers clock gates on
+registers with enables, and each memory wrapper gates the macro's clocks by
+its enables. The clock trees are not built yet.
+
+Test
+----
+
+Full scan, with eight chains a partition and four at the top. The flops are
+swapped for scan flops after the floorplan and stitched by location after the
+first global placement. The scan flops have an inverted output only, so the
+chains invert along their length. The memory wrappers hold the macros'
+enables off while ``scan_en`` is high, and every clock gate passes the clock
+while it is high. The layout flow's constraints leave ``scan_en`` free, so
+that shift paths are timed and repaired; the sign-off modes hold it by case
+analysis.
+
+Budgets
+-------
+
+The partition's first budgets give the outside 60% of the period on every
+port, 566 ps, and 2 ns of the 10 ns period on the scan ports in shift mode.
+Every partition port is registered on both sides, so the outside path is a
+flop in the spine and its wire to the pin. After the first flat timing run
+the budgets are to be set to what one partition netlist meets in all four
+placements.
 
 Sizes and margins
 -----------------

@@ -3,8 +3,8 @@ design = "designs/rld_part.json"
 
 [files]
 synth = "build/flow/rld_part/synth/netlist.v"
-def = "build/flow/rld_part/final.def"
-gds = "build/flow/rld_part/final.gds"
+def = "build/backend/flow/rld_part/6_final.def"
+gds = "build/backend/flow/rld_part/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +13,30 @@ sdc = ["constraints/rld_part.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rld_part.sdc"]
+
+# partition budgets: the outside takes 60% of the period on every port
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# shift mode: the scan ports get 2 ns of the 10 ns period outside
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 [[macro]]
 name = "fakeram_256x64"

@@ -14,6 +14,31 @@ sdc = ["constraints/rld_top.sdc"]
 name = "shift"
 sdc = ["constraints/rld_top.sdc"]
 
+# shift mode: the scan ports get 2 ns of the 10 ns period outside, the others keep their functional budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["shift"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]

@@ -1,0 +1,63 @@
+Leland-RLD integration notes
+============================
+
+This document is for the chip team that places ``rld_top``. The ports and
+their behaviour are specified in the Leland-RLD interface document, and the
+design behind them in the Leland-RLD plan.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock, 943 ps in functional mode and 10 ns in scan shift,
+and enters at the south edge on the spine. The block has no asynchronous
+input and no clock-domain crossing. ``rst_n`` is synchronous and active low,
+timed as an input with 380 ps of input delay. A reset of one cycle is enough,
+and ``s_axis_tready`` rises four edges after ``rst_n`` is sampled high.
+
+Flow control
+------------
+
+The ingress is one AXI4-Stream shared by four streams. ``s_axis_tready`` is
+high only while every partition has a free stream-buffer row and a free
+packet-queue entry for any beat that could still arrive, so a partition whose
+buffer is full stops all four streams until its lanes free rows. A source
+that interleaves streams should keep each stream's rate near what its
+partition decodes, or the slowest stream sets the pace of all four.
+
+The egress holds each beat until ``m_axis_tready``. A stall of the egress
+fills the partitions' reorder buffers and stream buffers in turn and then
+stops the ingress. No data is dropped.
+
+Ports and budgets
+-----------------
+
+The top's budgets count from the mean clock arrival at its port registers:
+inputs 380 ps, outputs 470 ps, ``stat_*`` and ``irq`` 500 ps, with a driver of
+BUFx4_ASAP7_75t_R on every input and 5 fF on every output. Ingress, clock,
+reset and scan pins are on the south edge around the spine, and egress,
+status and ``irq`` on the north edge.
+
+Scan
+----
+
+``scan_en`` selects shift. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the
+top's four chains, and bits ``8p+4`` to ``8p+11`` are the eight chains of
+partition ``p``. The chains are stitched by location in the layout flow and
+invert along their length, because the scan flops have an inverted output
+only. The SRAMs are not accessed while ``scan_en`` is high.
+
+Power
+-----
+
+The block draws about 330 mW at the typical corner (an estimate from the
+macros' views and the plan's register count). Supply reaches the block on
+M8 and M9. The static drop was budgeted with bumps on a 40 um pitch for each
+rail, VSS offset by 20 um in both directions, each bump taken as the M9
+points under a 16 um pad. A different bump map changes the top's share of
+the drop, which is 2.2% of the 3% limit.
+
+Layers
+------
+
+The partitions route signals up to M6 and the top up to M7, also over the
+partitions. M8 and M9 carry power only.

@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one run of the flow from committed files. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with ideal clocks before the clock tree, with scan
+flops, clock gates, 5% derates and the setup uncertainty in. Area is the
+placed standard-cell area with taps. The records beside this table give the
+cause and the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - rld_part
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27,875
+     - 
+     - Lane count
+   * - 2
+     - rld_part
+     - synthesis, ``N_LANES`` = 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22,267
+     - 
+     - Lane count
+   * - 3
+     - rld_top
+     - global route trial, spine 26 um
+     - 
+     - 
+     - 
+     - 40,800
+     - 
+     - 23,008
+     - 
+     - Spine width
+   * - 4
+     - rld_top
+     - global route trial, spine 32 um
+     - 
+     - 
+     - 
+     - 4,700
+     - 
+     - 23,008
+     - 
+     - Spine width
+   * - 5
+     - rld_part
+     - detailed placement
+     - -10.5
+     - -14.4
+     - not run
+     - 0 (trial, not kept)
+     - not run
+     - 29,930
+     - 4,770
+     - Trial placement
+   * - 6
+     - rld_top
+     - detailed placement, spine 40 um
+     - +14.5
+     - 0
+     - not run
+     - 0 (trial, not kept)
+     - not run
+     - 27,867
+     - 5,511
+     - Trial placement
