@@ -137,8 +137,9 @@ ci-function:
 	$(SIGNOFF) signoff/rld_part.toml --only lock,design,bench,mutants --out $(CHECKS)/rld_part.function
 	$(SIGNOFF) signoff/rld_top.toml --only lock,design,bench,mutants --out $(CHECKS)/rld_top.function
 
-# the partition is judged on the layout that it placed, the top on its synthesized netlist
-ci-early: $(P)/3_2_stitch.odb $(T)/synth/netlist.v
+# the partition is judged on the layout that it placed, the top on its synthesized netlist with the placed
+# partition's views, so that paths into the partitions are judged too
+ci-early: $(P)/3_2_stitch.odb $(T)/synth/netlist.v abstract-part
 	$(SIGNOFF) signoff/rld_part.toml --early $(P)/3_2_stitch.def --out $(CHECKS)/rld_part.early
 	$(SIGNOFF) signoff/rld_top.toml --early $(T)/synth/netlist.v --out $(CHECKS)/rld_top.early
 
