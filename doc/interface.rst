@@ -184,6 +184,33 @@ edges after the edge that samples ``rst_n``.
 * A reset discards every beat, value, status bit and configuration in the
   block. The first beat of each stream after a reset must start a packet.
 
+Shared resources
+----------------
+
+Where requests meet on one resource inside the block, the outcome is fixed as
+below. None of these choices is visible in the decoded values or their order
+within a stream, only in timing.
+
+================================== ==========================================================
+Requests that meet                 Outcome
+================================== ==========================================================
+ingress write and any read on a    the write takes all four banks of its partition; reads
+stream-buffer bank                 wait a cycle
+skim fetch and lane reads          the lanes win bank by bank, oldest lane first; the skim
+                                   unit takes all four banks when no lane asks, and after
+                                   two cycles of waiting takes them regardless
+two lanes on one bank              the lane whose oldest unwritten value is older wins
+two lanes on one reorder macro     the older lane writes; the other holds its value a cycle
+read and write of one row of a     never happens: a row is read only after it is written and
+reorder macro                      written again only after it is read; the macro model
+                                   returns the old data
+configuration against packets in   in stream order, as the ingress section states
+flight
+egress beats of several streams    round robin among the streams with a beat ready; the
+                                   order between streams is free
+one partition's buffer full        ``s_axis_tready`` falls for all four streams
+================================== ==========================================================
+
 Partition ports (``rld_part``)
 ------------------------------
 
