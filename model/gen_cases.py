@@ -111,6 +111,28 @@ def run_bytes(runs):
     return sum(len(run.data) for run in runs)
 
 
+# Phases follow one another on the ingress, each with its own streams and gaps.
+# A stream's packets are decoded as one list, so its sign mode carries over.
+def phased_model(phases, seed):
+    filler = random.Random(seed)
+    streams = {}
+    beats = []
+    for phase_streams, gaps in phases:
+        queues = {}
+        for stream in sorted(phase_streams):
+            streams.setdefault(stream, []).extend(phase_streams[stream])
+            queues[stream] = [beat for packet in phase_streams[stream] for beat in m.packet_beats(packet, stream, filler)]
+        phase_beats = m.round_robin(queues)
+        if gaps is not None:
+            phase_beats = [beat._replace(gap=gaps()) for beat in phase_beats]
+        beats += phase_beats
+    egress = {}
+    events = {}
+    for stream in sorted(streams):
+        egress[stream], events[stream] = m.stream_egress(stream, streams[stream])
+    return beats, m.round_robin(egress), m.round_robin(events), streams
+
+
 # the mixed workload
 
 WORKLOAD_SHARES = ((m.SHORT_REPEAT, 25), (m.DIRECT, 35), (m.PATCHED_BASE, 15), (m.DELTA, 25))
@@ -161,6 +183,17 @@ def case_workload():
 def case_backpressure():
     rng = random.Random(102)
     streams = workload_streams(rng, 3, 512)
+
+    # Three configurations and three one-run packets lead every stream, so that
+    # they stand in the block together while the first egress stall holds P0.
+    # Only C0 enables the done interrupt.
+    lead_rng = random.Random(2102)
+    for stream in range(4):
+        lead = []
+        for byte in (m.CFG_DONE_IRQ_ENABLE, 0, 0):
+            lead.append(m.config_packet(byte))
+            lead.append(m.data_packet([make_short_repeat(lead_rng, lead_rng.randint(3, 10), 2, False)], False))
+        streams[stream] = lead + streams[stream]
     gap_rng = random.Random(1102)
     return streams, lambda: gap_rng.randint(0, 20)
 
@@ -169,16 +202,37 @@ def case_reset():
     return workload_streams(random.Random(103), 4, 1024), None
 
 
-# one encoding a stream
+# every encoding on every stream
 
-def encodings_streams(rng, signed):
+# A patch at a gap of exactly 255 whose only set bit is bit 48 is a real patch,
+# though its low patch bits read like a continuation entry.
+def wide_gap_patched(rng, signed):
+    length = rng.randint(300, 512)
+    width = rng.choice((1, 2, 4, 8))
+    first = rng.randint(0, length - 260)
+    patches = [(first, 1 << 48), (first + 255, 1 << 48)]
+    if first + 510 < length:
+        patches.append((first + 510, rng.getrandbits(56) | 1))
+    far = first + 255 + rng.randint(256, 400)
+    if far < length:
+        patches.append((far, 1 << 48))
+    base_size = rng.randint(1, 8)
+    magnitude = rng.getrandbits(8 * base_size - 1)
+    base = -magnitude if signed and rng.random() < 0.5 else magnitude
+    data_values = [rng.getrandbits(width) for _ in range(length)]
+    entries = m.patch_entries(patches, 8)
+    return m.patched_base(base, data_values, width, entries, 56, 8, base_size)
+
+
+def encodings_streams(rng, signed, rotation):
     streams = {stream: [m.config_packet(m.CFG_SIGNED)] if signed else [] for stream in range(4)}
+    packets = {encoding: [] for encoding in range(4)}
 
     # short repeat: every size and count
     for _ in range(3):
         runs = [make_short_repeat(rng, count, size, signed) for size in range(1, 9) for count in range(3, 11)]
         rng.shuffle(runs)
-        streams[0].append(m.data_packet(runs, signed))
+        packets[m.SHORT_REPEAT].append(m.data_packet(runs, signed))
 
     # direct: every width, lengths from 1 to 512
     for lengths in ((1, 2, 3, 512), (511, 7, 8, 9), (None,), (None,)):
@@ -187,7 +241,7 @@ def encodings_streams(rng, signed):
             length = lengths[index % len(lengths)] or rng.randint(1, 300)
             runs.append(make_direct(rng, length, width, signed))
         rng.shuffle(runs)
-        streams[1].append(m.data_packet(runs, signed))
+        packets[m.DIRECT].append(m.data_packet(runs, signed))
 
     # patched base: every data width, base size, gap width and patch width
     patch_widths = [w for w in m.WIDTHS if w <= 56]
@@ -215,7 +269,7 @@ def encodings_streams(rng, signed):
             run = patched_at(rng, length, width, positions, patch_width, gap_width, base_size, signed, beyond)
             runs.append(run)
         rng.shuffle(runs)
-        streams[2].append(m.data_packet(runs, signed))
+        packets[m.PATCHED_BASE].append(m.data_packet(runs, signed))
 
     # delta: fixed and every packed width, both delta base signs
     delta_widths = (0,) + m.WIDTHS[1:]
@@ -234,16 +288,31 @@ def encodings_streams(rng, signed):
             else:
                 runs.append(make_delta(rng, length, width, signed, negative=negative))
         rng.shuffle(runs)
-        streams[3].append(m.data_packet(runs, signed))
+        packets[m.DELTA].append(m.data_packet(runs, signed))
+
+    # packets of one encoding go to successive streams, so that the two cases
+    # together give every stream every encoding
+    for encoding in range(4):
+        for number, packet in enumerate(packets[encoding]):
+            streams[(encoding + number + rotation) % 4].append(packet)
+    # and on every stream, every patch width three times and the gap-255 patches
+    for stream in range(4):
+        runs = []
+        for patch_width in [w for w in m.WIDTHS if w <= 56] * 3:
+            width = rng.choice([w for w in m.WIDTHS if w + patch_width <= 64 and w <= 16])
+            runs.append(make_patched(rng, rng.randint(8, 30), width, rng.randint(1, 4), signed, patch_width=patch_width))
+        rng.shuffle(runs)
+        runs += [wide_gap_patched(rng, signed) for _ in range(4)]
+        streams[stream].append(m.data_packet(runs, signed))
     return streams
 
 
 def case_encodings_unsigned():
-    return encodings_streams(random.Random(201), False), None
+    return encodings_streams(random.Random(201), False, 0), None
 
 
 def case_encodings_signed():
-    return encodings_streams(random.Random(202), True), None
+    return encodings_streams(random.Random(202), True, 2), None
 
 
 # long and short runs
@@ -335,7 +404,13 @@ def case_fill():
     for _ in range(2):
         runs = [make_direct(rng, 512, 64, False) for _ in range(4)]
         packets.append(m.data_packet(runs, False))
-    return {2: packets}, None
+    phases = [({2: packets}, None)]
+
+    # then a burst of each other stream in turn, each filling its own buffer
+    for stream in (0, 1, 3):
+        runs = [make_direct(rng, 512, rng.choice((56, 64)), False) for _ in range(4)]
+        phases.append(({stream: [m.data_packet(runs, False)]}, None))
+    return phases
 
 
 def case_window():
@@ -410,7 +485,33 @@ def case_config():
             packets.append(m.empty_config_packet())
         packets.append(m.config_packet(m.CFG_CLEAR_DONE))
         streams[stream] = packets
-    return streams, None
+    phases = [(streams, None)]
+
+    # then each stream alone, so that irq comes from that stream only
+    for stream in range(4):
+        phases.append(({stream: error_sequence(rng)}, None))
+    return phases
+
+
+# Short packets with and without errors, in groups of a configuration that
+# clears the error and sets its interrupt enable, then two packets of opposite
+# kinds. A group takes three packet-queue entries, so every 32 groups the packet
+# after each clear meets every one of the 16 entries once clean and once with
+# an error. The stream repeats this three times.
+def error_sequence(rng):
+    packets = []
+    for group in range(96):
+        enable = m.CFG_ERROR_IRQ_ENABLE if group % 4 < 2 else 0
+        packets.append(m.config_packet(m.CFG_CLEAR_ERROR | enable))
+        first_error = (group + group // 16) % 2 == 0
+        for error in (first_error, not first_error):
+            if error:
+                runs = mixed_runs(rng, rng.randint(1, 30), False) + [make_direct(rng, 40, 12, False)]
+                packets.append(cut_packet(runs, rng.randint(1, len(runs[-1].data) - 1)))
+            else:
+                packets.append(m.data_packet(mixed_runs(rng, rng.randint(20, 60), False), False))
+    packets.append(m.config_packet(m.CFG_CLEAR_ERROR))
+    return packets
 
 
 # packet ends and errors
@@ -482,7 +583,15 @@ def case_packet_ends():
     s.append(m.data_packet([long_varints], True))
     s.append(m.empty_config_packet())
     s.append(m.Packet(b""))
-    return streams, None
+    phases = [(streams, None)]
+
+    # Then each stream alone on a slow ingress. The first run waits for its
+    # last byte with nothing decoded, and later headers wait at the written edge.
+    gap_rng = random.Random(1701)
+    for stream in range(4):
+        runs = [make_direct(rng, 200, 64, False)] + mixed_runs(rng, 400, False)
+        phases.append(({stream: [m.data_packet(runs, False)]}, lambda: gap_rng.randint(4, 12)))
+    return phases
 
 
 CASES = {
@@ -507,8 +616,12 @@ def main(names):
     for seed, name in enumerate(CASES):
         if names and name not in names:
             continue
-        streams, gaps = CASES[name]()
-        beats, egress, events = m.block_model(streams, gaps, seed=9000 + seed)
+        built = CASES[name]()
+        if isinstance(built, list):
+            beats, egress, events, streams = phased_model(built, seed=9000 + seed)
+        else:
+            streams, gaps = built
+            beats, egress, events = m.block_model(streams, gaps, seed=9000 + seed)
         m.write_case(CASE_DIR, name, beats, egress, events)
         values = sum(event.values for event in events if event.kind == 1)
         data_bytes = sum(len(p.payload) for packets in streams.values() for p in packets if not p.config)

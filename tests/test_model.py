@@ -478,6 +478,11 @@ class CaseFiles(unittest.TestCase):
                 self.same(self.split_events(records["events"]), events, "events")
                 if name == "backpressure":
                     self.assertTrue(max(gaps) == 20 and min(gaps) == 0)
+                elif name == "packet_ends":
+                    # the slow ingress at the end
+                    slow = [gap for gap in gaps if gap]
+                    self.assertEqual(gaps[-len(slow):], slow)
+                    self.assertTrue(min(slow) >= 4 and max(slow) <= 12)
                 else:
                     self.assertEqual(set(gaps), {0})
 
@@ -492,9 +497,48 @@ class CaseFiles(unittest.TestCase):
             self.assertEqual(events[stream], [(2, signed, 0)] + [(1, 0, 1024)] * 12)
 
     def test_fill_shape(self):
-        streams, _ = self.packets(self.load("fill")["in"])
-        self.assertEqual(list(streams), [2])
+        records = self.load("fill")["in"]
+        streams, _ = self.packets(records)
+        self.assertEqual(list(streams), [2, 0, 1, 3])
         self.assertGreater(sum(len(p["bytes"]) for p in streams[2]), 3 * 8192)
+
+        # each stream bursts alone, more than its buffer holds
+        order = [(word >> 289) & 3 for word in records]
+        bursts = [order[0]] + [b for a, b in zip(order, order[1:]) if a != b]
+        self.assertEqual(bursts, [2, 0, 1, 3])
+        for stream in range(4):
+            self.assertGreater(sum(len(p["bytes"]) for p in streams[stream]), 8192)
+
+    def test_backpressure_lead(self):
+        streams, _ = self.packets(self.load("backpressure")["in"])
+        _, events = self.expected(streams)
+        for stream in range(4):
+            lead = events[stream][:6]
+            self.assertEqual([kind for kind, _, _ in lead], [2, 1, 2, 1, 2, 1])
+            self.assertEqual([byte for kind, byte, _ in lead if kind == 2], [m.CFG_DONE_IRQ_ENABLE, 0, 0])
+            self.assertTrue(all(error == 0 and values <= 10 for kind, error, values in lead if kind == 1))
+
+    def test_error_sequences(self):
+        streams, _ = self.packets(self.load("config")["in"])
+        _, events = self.expected(streams)
+        for stream in range(4):
+            kinds = events[stream]
+            enabled = [(2, byte, 0) for byte in (m.CFG_CLEAR_ERROR | m.CFG_ERROR_IRQ_ENABLE, m.CFG_CLEAR_ERROR)]
+            for config in enabled:
+                self.assertIn(config, kinds)
+            self.assertGreater(sum(1 for kind, error, _ in kinds if kind == 1 and error), 90)
+
+    def test_every_stream_every_encoding(self):
+        seen = {stream: set() for stream in range(4)}
+        for name in ("encodings_unsigned", "encodings_signed"):
+            streams, _ = self.packets(self.load(name)["in"])
+            for stream, packets in streams.items():
+                for packet in packets:
+                    if not packet["user"] and packet["bytes"]:
+                        encodings = {byte >> 6 for byte in packet["bytes"][:1]}
+                        seen[stream] |= encodings
+        for stream in range(4):
+            self.assertEqual(seen[stream], {0, 1, 2, 3}, f"stream {stream}")
 
 
 if __name__ == "__main__":
