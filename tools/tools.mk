@@ -30,3 +30,7 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
 
 # the layout tool on its own, for scripts that set their environment themselves
 layout_command = env THREADS=$(THREADS) laypnr -exit
+
+# four-state simulation of a file list with cell timing off, in the current folder:
+# $(SIMULATOR) TOP FILELIST [PLUSARG...]
+SIMULATOR = tools/simulate.sh
