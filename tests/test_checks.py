@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Show that each of the project's own netlist checks passes the placed design and fails a copy broken for it."""
 import argparse
-import os
 import re
 import shutil
 import subprocess
@@ -107,6 +106,13 @@ def stop_scan_clock(text):
     return set_pin(text, names[len(names) // 3], "CLK", "1'b0")
 
 
+def clock_gate_test_off(text):
+    names = re.findall(r"^\s*ICG\w+\s+(\S+)\s", text, re.M)
+    if not names:
+        raise Unapplied("no clock gate")
+    return set_pin(text, names[0], "SE", "1'b0")
+
+
 def stop_output_clock(port, module, lef, path):
     def breaker(text):
         return set_pin(text, output_flop(path, module, port, lef), "CLK", "1'b0")
@@ -181,6 +187,7 @@ def main():
         ("lane request re-registered", lane, "part", registered_request, "only through another register"),
         ("scan input tied off", scan_part, "part", cut_scan_input, "has no driver"),
         ("scan flop clock stopped", scan_part, "part", stop_scan_clock, "unknown bits"),
+        ("clock gate test enable tied off", scan_part, "part", clock_gate_test_off, "unknown bits"),
         ("top scan flop clock stopped", scan_top, "top", stop_scan_clock, "unknown bits"),
         ("out_last flop clock stopped", reset_part, "part",
          stop_output_clock("out_last", "rld_part", args.lef, args.part), "out_last is unknown"),
@@ -221,11 +228,11 @@ def main():
         results.append((name, check.__name__, baseline[check], status, found, str(log)))
 
     failed = 0
-    print(f"{'broken input':30} {'check':11} {'good input':>10} {'broken':>7} {'reason':>7}  result")
+    print(f"{'broken input':32} {'check':11} {'good input':>10} {'broken':>7} {'reason':>7}  result")
     for name, check, good, broken, found, note in results:
         ok = good == 0 and broken not in (0, None) and found
         failed += not ok
-        print(f"{name:30} {check:11} {'passes' if good == 0 else 'FAILS':>10} "
+        print(f"{name:32} {check:11} {'passes' if good == 0 else 'FAILS':>10} "
               f"{'-' if broken is None else 'fails' if broken else 'PASSES':>7} {'found' if found else 'MISSED':>7}  "
               f"{'ok' if ok else 'WRONG'}" + ("" if ok else f"  ({note})"))
     if failed:

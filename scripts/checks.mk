@@ -1,0 +1,66 @@
+# the project's own checks of the targets that sign-off does not measure, on the placed netlists of both levels
+
+OWN = build/checks
+OWN_SIMULATOR = $(abspath $(SIMULATOR))
+KIT_CELL_MODELS := $(shell printf '%s\n' 'source flow/kit.tcl' 'puts $$platform/verilog/stdcell' | tclsh)
+MACRO_MODELS = $(sort $(wildcard macros/*.v))
+PART_NETLIST = $(P)/3_4_detail.v
+TOP_NETLIST = $(T)/3_4_detail.v
+
+.PHONY: own-checks check-ingress-bound check-lane-request check-scan-part check-scan-top check-reset-x \
+  check-reset-x-netlists check-slvt test-own-checks
+
+own-checks: check-ingress-bound check-lane-request check-scan-part check-scan-top check-reset-x \
+  check-reset-x-netlists check-slvt
+
+# ingress pin to bank write, counted through both levels in every placement
+check-ingress-bound: $(P)/3_4_detail.odb $(T)/3_4_detail.odb
+	scripts/check_ingress_bound.py $(TOP_NETLIST) $(PART_NETLIST) --def $(T)/3_4_detail.def --lef $(KIT_LEFS)
+
+# lane request register to bank address and enable in one cycle
+check-lane-request: $(P)/3_4_detail.odb
+	scripts/check_lane_request.py $(PART_NETLIST) --lef $(KIT_LEFS)
+
+# shift simulation through every chain
+check-scan-part: $(P)/3_4_detail.odb
+	mkdir -p $(OWN)/scan_part
+	scripts/cell_models.py --kit $(KIT_CELL_MODELS) --own $(MACRO_MODELS) --netlist $(PART_NETLIST) \
+	  -o $(OWN)/scan_part/cells.v
+	scripts/check_scan.py $(PART_NETLIST) --module rld_part --chains 8 --lef $(KIT_LEFS) \
+	  --models $(OWN)/scan_part/cells.v $(MACRO_MODELS) --simulator $(OWN_SIMULATOR) --work $(OWN)/scan_part
+
+# the top's own four chains, and the partitions' 32 through the top
+check-scan-top: $(P)/3_4_detail.odb $(T)/3_4_detail.odb
+	mkdir -p $(OWN)/scan_top
+	scripts/cell_models.py --kit $(KIT_CELL_MODELS) --own $(MACRO_MODELS) --netlist $(TOP_NETLIST) $(PART_NETLIST) \
+	  -o $(OWN)/scan_top/cells.v
+	scripts/check_scan.py $(TOP_NETLIST) --module rld_top --block-netlist $(PART_NETLIST) --chains 36 \
+	  --lef $(KIT_LEFS) --models $(OWN)/scan_top/cells.v $(MACRO_MODELS) --simulator $(OWN_SIMULATOR) \
+	  --work $(OWN)/scan_top
+
+# no control output unknown after the shortest reset, on the RTL and on the placed netlists
+check-reset-x:
+	scripts/check_reset_x.py --level rld_top --source rtl/rld_top.sv --files $(RTL) $(MACRO_MODELS) \
+	  --simulator $(OWN_SIMULATOR) --work $(OWN)/reset_rtl
+
+check-reset-x-netlists: $(P)/3_4_detail.odb $(T)/3_4_detail.odb
+	mkdir -p $(OWN)/reset_part $(OWN)/reset_top
+	scripts/cell_models.py --kit $(KIT_CELL_MODELS) --own $(MACRO_MODELS) --netlist $(TOP_NETLIST) $(PART_NETLIST) \
+	  -o $(OWN)/reset_top/cells.v
+	scripts/check_reset_x.py --level rld_part --source $(PART_NETLIST) \
+	  --files $(OWN)/reset_top/cells.v $(MACRO_MODELS) $(PART_NETLIST) --simulator $(OWN_SIMULATOR) \
+	  --work $(OWN)/reset_part
+	scripts/check_reset_x.py --level rld_top --source $(TOP_NETLIST) \
+	  --files $(OWN)/reset_top/cells.v $(MACRO_MODELS) $(TOP_NETLIST) $(PART_NETLIST) --simulator $(OWN_SIMULATOR) \
+	  --work $(OWN)/reset_top
+
+# SLVT share of each level; each within the limit keeps the whole block within it
+check-slvt: $(P)/3_4_detail.odb $(T)/3_4_detail.odb
+	scripts/cell_mix.py $(PART_NETLIST)
+	scripts/cell_mix.py $(TOP_NETLIST)
+
+# every check above must fail on a netlist or RTL broken for it
+test-own-checks: $(P)/3_4_detail.odb $(T)/3_4_detail.odb
+	python3 tests/test_checks.py --part $(PART_NETLIST) --top $(TOP_NETLIST) --top-def $(T)/3_4_detail.def \
+	  --lef $(KIT_LEFS) --kit-models $(KIT_CELL_MODELS) --macro-models $(MACRO_MODELS) --rtl $(RTL) \
+	  --simulator $(OWN_SIMULATOR) --work $(OWN)/test
