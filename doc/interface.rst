@@ -105,10 +105,10 @@ Configuration byte
 Bit Field              Reset Effect
 === ================== ===== ====================================================
 0   signed             0     decode the stream's later data packets as signed
-1   done_irq_enable    0     ``stat_done[s]`` raises ``irq``
-2   error_irq_enable   0     ``stat_error[s]`` raises ``irq``
-3   clear_done         0     clear ``stat_done[s]`` once
-4   clear_error        0     clear ``stat_error[s]`` once
+1   done_irq_enable    0     the done of a later data packet raises ``irq``
+2   error_irq_enable   0     the error of a later data packet raises ``irq``
+3   clear_done         0     clear ``stat_done[s]`` and its pending interrupt once
+4   clear_error        0     clear ``stat_error[s]`` and its pending interrupt once
 7:5 reserved           0     ignored
 === ================== ===== ====================================================
 
@@ -158,8 +158,16 @@ Output      Behaviour
 stat_busy   high while the stream has an accepted beat whose output has not all been sent
 stat_done   set when the TLAST beat of a data packet of the stream is sent
 stat_error  set when the TLAST beat of a data packet with an error is sent
-irq         OR over streams of (done and done_irq_enable) or (error and error_irq_enable)
+irq         high while any stream has a pending done or error interrupt
 =========== =============================================================================
+
+A data packet whose TLAST beat is sent while its stream's
+``done_irq_enable`` is in force leaves a pending done interrupt, and a packet
+with an error sent while ``error_irq_enable`` is in force leaves a pending
+error interrupt. A pending interrupt stays until a ``clear_done`` or
+``clear_error`` of the stream removes it with the status bit. The enables in
+force at a packet's end decide its interrupt, so a later configuration
+neither masks it nor raises one for an earlier packet.
 
 The status bits and ``irq`` are registered, and show a transfer's effect at
 most 4 cycles after that transfer. A configuration packet's enables and clears

@@ -186,14 +186,14 @@ def case_backpressure():
 
     # Three configurations and three one-run packets lead every stream, so that
     # they stand in the block together while the first egress stall holds P0.
-    # Only C0 enables the done interrupt.
+    # Only C0 enables the done interrupt, and a clear at the end removes it.
     lead_rng = random.Random(2102)
     for stream in range(4):
         lead = []
         for byte in (m.CFG_DONE_IRQ_ENABLE, 0, 0):
             lead.append(m.config_packet(byte))
             lead.append(m.data_packet([make_short_repeat(lead_rng, lead_rng.randint(3, 10), 2, False)], False))
-        streams[stream] = lead + streams[stream]
+        streams[stream] = lead + streams[stream] + [m.config_packet(m.CFG_CLEAR_DONE)]
     gap_rng = random.Random(1102)
     return streams, lambda: gap_rng.randint(0, 20)
 
@@ -488,9 +488,35 @@ def case_config():
     phases = [(streams, None)]
 
     # then each stream alone, so that irq comes from that stream only
+    interrupt_rng = random.Random(1601)
     for stream in range(4):
-        phases.append(({stream: error_sequence(rng)}, None))
+        phases.append(({stream: interrupt_sequence(interrupt_rng) + error_sequence(rng)}, None))
     return phases
+
+
+# A packet end leaves an interrupt under the enables then in force. The later
+# configurations turn the enables off and on without a clear, which must
+# neither remove an interrupt nor raise one, and then clear done and error
+# one at a time.
+def interrupt_sequence(rng):
+    def clean():
+        return m.data_packet(mixed_runs(rng, rng.randint(150, 250), False), False)
+
+    runs = mixed_runs(rng, rng.randint(100, 200), False) + [make_direct(rng, 40, 12, False)]
+    error_packet = cut_packet(runs, rng.randint(1, len(runs[-1].data) - 1))
+    return [
+        m.config_packet(m.CFG_DONE_IRQ_ENABLE),
+        clean(),
+        m.config_packet(0),
+        clean(),
+        m.config_packet(m.CFG_CLEAR_DONE),
+        clean(),
+        m.config_packet(m.CFG_DONE_IRQ_ENABLE | m.CFG_ERROR_IRQ_ENABLE),
+        error_packet,
+        m.config_packet(m.CFG_CLEAR_DONE),
+        clean(),
+        m.config_packet(m.CFG_CLEAR_ERROR),
+    ]
 
 
 # Short packets with and without errors, in groups of a configuration that

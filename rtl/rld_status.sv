@@ -20,6 +20,8 @@ module rld_status (
   logic [7:0] config_value [4];
   logic [3:0] done_irq_enable;
   logic [3:0] error_irq_enable;
+  logic [3:0] done_interrupt;
+  logic [3:0] error_interrupt;
 
   // events from the egress and the packers
   always_ff @(posedge clk) begin
@@ -42,14 +44,18 @@ module rld_status (
     end
   end
 
-  // A clear and a packet end of one stream never arrive together, because a
-  // configuration item waits for the stream's earlier beats to be sent.
+  // a clear and a packet end of one stream never arrive together, because a
+  // configuration item waits for the stream's earlier beats to be sent
+  // each interrupt is decided by the enables in force at its packet's end, so
+  // a later configuration never masks it; only a clear removes it
   always_ff @(posedge clk) begin
     if (rst) begin
       stat_done <= '0;
       stat_error <= '0;
       done_irq_enable <= '0;
       error_irq_enable <= '0;
+      done_interrupt <= '0;
+      error_interrupt <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (config_event[s]) begin
@@ -57,9 +63,13 @@ module rld_status (
           error_irq_enable[s] <= config_value[s][CFG_ERROR_IRQ_ENABLE];
           stat_done[s] <= (stat_done[s] | done_event[s]) & ~config_value[s][CFG_CLEAR_DONE];
           stat_error[s] <= (stat_error[s] | error_event[s]) & ~config_value[s][CFG_CLEAR_ERROR];
+          done_interrupt[s] <= (done_interrupt[s] | (done_event[s] & done_irq_enable[s])) & ~config_value[s][CFG_CLEAR_DONE];
+          error_interrupt[s] <= (error_interrupt[s] | (error_event[s] & error_irq_enable[s])) & ~config_value[s][CFG_CLEAR_ERROR];
         end else begin
           stat_done[s] <= stat_done[s] | done_event[s];
           stat_error[s] <= stat_error[s] | error_event[s];
+          done_interrupt[s] <= done_interrupt[s] | (done_event[s] & done_irq_enable[s]);
+          error_interrupt[s] <= error_interrupt[s] | (error_event[s] & error_irq_enable[s]);
         end
       end
     end
@@ -71,7 +81,7 @@ module rld_status (
       irq <= 1'b0;
     end else begin
       stat_busy <= busy;
-      irq <= |((stat_done & done_irq_enable) | (stat_error & error_irq_enable));
+      irq <= |(done_interrupt | error_interrupt);
     end
   end
 

@@ -517,6 +517,32 @@ class CaseFiles(unittest.TestCase):
             self.assertEqual([kind for kind, _, _ in lead], [2, 1, 2, 1, 2, 1])
             self.assertEqual([byte for kind, byte, _ in lead if kind == 2], [m.CFG_DONE_IRQ_ENABLE, 0, 0])
             self.assertTrue(all(error == 0 and values <= 10 for kind, error, values in lead if kind == 1))
+            # no other configuration enables an interrupt, and the last one clears it
+            self.assertFalse(any(kind == 2 and byte & (m.CFG_DONE_IRQ_ENABLE | m.CFG_ERROR_IRQ_ENABLE)
+                                 for kind, byte, _ in events[stream][1:]))
+            self.assertEqual(events[stream][-1], (2, m.CFG_CLEAR_DONE, 0))
+
+    def test_interrupt_sequences(self):
+        records = self.load("config")["in"]
+        streams, _ = self.packets(records)
+        _, events = self.expected(streams)
+        shape = [(2, m.CFG_DONE_IRQ_ENABLE), (1, 0), (2, 0), (1, 0), (2, m.CFG_CLEAR_DONE), (1, 0),
+                 (2, m.CFG_DONE_IRQ_ENABLE | m.CFG_ERROR_IRQ_ENABLE), (1, 1), (2, m.CFG_CLEAR_DONE), (1, 0),
+                 (2, m.CFG_CLEAR_ERROR)]
+        for stream in range(4):
+            with self.subTest(stream=stream):
+                pairs = [(kind, byte) for kind, byte, _ in events[stream]]
+                starts = [i for i in range(len(pairs)) if pairs[i:i + len(shape)] == shape]
+                self.assertEqual(len(starts), 1)
+                self.assertTrue(all(values > 0 for kind, _, values in events[stream][starts[0]:starts[0] + len(shape)]
+                                    if kind == 1))
+                # the stream runs alone from the sequence to its end
+                end = max(i for i, word in enumerate(records) if (word >> 289) & 3 == stream)
+                start = end
+                while start > 0 and (records[start - 1] >> 289) & 3 == stream:
+                    start -= 1
+                alone = sum((word >> 288) & 1 for word in records[start:end + 1])
+                self.assertGreaterEqual(alone, len(pairs) - starts[0])
 
     def test_error_sequences(self):
         streams, _ = self.packets(self.load("config")["in"])
