@@ -134,8 +134,8 @@ ci-model:
 	python3 tests/test_model.py
 
 ci-function:
-	$(SIGNOFF) signoff/rld_part.toml --only lock,design,bench,mutants --out $(CHECKS)/rld_part.function
-	$(SIGNOFF) signoff/rld_top.toml --only lock,design,bench,mutants --out $(CHECKS)/rld_top.function
+	$(SIGNOFF) signoff/rld_part.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/rld_part.function
+	$(SIGNOFF) signoff/rld_top.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/rld_top.function
 
 # the partition is judged on the layout that it placed, the top on its synthesized netlist with the placed
 # partition's views, so that paths into the partitions are judged too
@@ -180,4 +180,6 @@ $(P)/6_final.gds: $(P)/6_gds.stamp
 	  { tail -20 $@.log; false; }
 	tail -1 $@.log
 $(P)/6_gds.stamp: $(P)/6_final.odb FORCE
-	@$(stamp) $@ $(P)/6_final.def flow/gds.py $(KIT_LYT) $(KIT_GDS)
+	@$(stamp) $@ $(P)/6_final.def flow/gds.py $(KIT_LYT) $(KIT_TECH_LEF) $(KIT_LEFS) $(KIT_GDS)
+
+include scripts/checks.mk

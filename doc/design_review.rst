@@ -138,5 +138,7 @@ added the findings from R-12 on.
      - high
      - No tags are used. The configuration itself travels in order through
        the partition to the egress, so the settings in force for a packet
-       are those applied before its TLAST beat.
+       are those applied before its TLAST beat. Each packet's interrupt is
+       latched under those settings, so a later configuration that turns
+       the interrupt off cannot remove it; only a clear does.
      - bench run ``config``

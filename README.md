@@ -69,7 +69,7 @@ The test command is
     make ci
 
 which runs the reference model's tests, `signoff` on the function checks of
-both levels (lock, design, bench, mutants), the partition's flow through
+both levels (lock, design, bench, coverage, mutants), the partition's flow through
 global placement with its checks, equivalence of that netlist with the RTL,
 the floorplan check and its failing-input test, and `signoff --early` on both
 levels. `.ci/run` runs it on a clean checkout.
