@@ -3,8 +3,8 @@ design = "designs/rld_part.json"
 
 [files]
 synth = "build/flow/rld_part/synth/netlist.v"
-def = "build/backend/flow/rld_part/6_final.def"
-gds = "build/backend/flow/rld_part/6_final.gds"
+def = "build/flow/rld_part/6_final.def"
+gds = "build/flow/rld_part/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -25,9 +25,12 @@ lassign [master_size fakeram_256x64] bank_width bank_height
 set banks [instances_of fakeram_256x64]
 set bank_bottom [column_start [lmap bank $banks { [$bank getMaster] getName }]]
 set y $bank_bottom
+# a bank's lowest pin lies 0.048 um above its edge, so abutted banks put it 0.048 um from the obstruction below,
+# under the 0.072 um that M4 needs from wide metal; two pitches between banks clear it
+set bank_gap 0.072
 foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list 0 $y] -orientation MY -exact
-  set y [snap [expr {$y + $bank_height}] $pin_pitch]
+  set y [snap [expr {$y + $bank_height + $bank_gap}] $pin_pitch]
 }
 
 # run queue and reorder macros: a second column beside the banks, run queue to the south
