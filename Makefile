@@ -158,7 +158,13 @@ $(eval $(call routed_stage_rules,rld_part,5_2_route,$(P)/5_1_global_route.odb,fl
 $(eval $(call routed_stage_rules,rld_part,6_final,$(P)/5_2_route.odb,flow/final.tcl))
 
 .PHONY: route-part
-route-part: $(P)/6_report.txt $(P)/6_final.gds
+route-part: $(P)/6_report.txt $(P)/6_final.gds $(P)/routed.png
+
+# picture of the routed partition
+$(P)/routed.png: $(P)/routed.stamp
+	IMAGE_VIEW=routed IMAGE_DEF=$(P)/6_final.def IMAGE_LEFS= IMAGE_PNG=$@ IMAGE_WIDTH=300 $(picture) > $@.log 2>&1
+$(P)/routed.stamp: $(P)/6_final.odb FORCE
+	@$(stamp) $@ $(P)/6_final.def flow/image.tcl flow/kit.tcl
 
 # timing of the final layout on extracted parasitics, both corners
 $(P)/6_report.txt: $(P)/6_report.stamp
@@ -183,3 +189,4 @@ $(P)/6_gds.stamp: $(P)/6_final.odb FORCE
 	@$(stamp) $@ $(P)/6_final.def flow/gds.py $(KIT_LYT) $(KIT_TECH_LEF) $(KIT_LEFS) $(KIT_GDS)
 
 include scripts/checks.mk
+include flow/rld_top/stages.mk

@@ -87,3 +87,25 @@ cause and the fix of each run that decided something.
      - 27,867
      - 5,511
      - Trial placement
+   * - 7
+     - rld_part
+     - final, routed, extracted
+     - +18.8
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 3
+     - 33,205
+     - 5,052
+     - Partition route
+   * - 8
+     - rld_part
+     - sign-off, from a clean checkout
+     - +27.5
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 33,361
+     - 5,003
+     - Partition route

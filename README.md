@@ -4,40 +4,54 @@ Leland-RLD is a four-stream ORC integer RLE v2 decoder in ASAP7 at 1.06 GHz
 (943 ps). Compressed column streams arrive on a 256-bit AXI4-Stream, tagged by
 stream in TDEST, and the decoded 64-bit values leave on a 512-bit AXI4-Stream.
 One partition design, `rld_part`, decodes one stream with three decode lanes,
-a 8 KB stream buffer, a run queue and a reorder buffer in nine SRAM macros. It
+an 8 KB stream buffer, a run queue and a reorder buffer in nine SRAM macros. It
 is hardened once and placed four times around the spine of `rld_top`, the
 west pair as drawn and the east pair mirrored.
 
-![rld_top after detailed placement](doc/images/rld_top_placed.png)
+**Status: not signed off.** The partition `rld_part` is routed from the
+committed scripts and passes every sign-off check that applies to it except
+two open items: the mutant score (24 of 30 against 26, see
+[runs/mutants.rst](runs/mutants.rst)) and the record of its figures, which
+the run that writes `runs/signoff.csv` settles. The top is placed; its clock
+tree, routing, GDS and sign-off, and flat timing across both levels, have not
+been run from committed scripts.
 
-The picture shows `rld_top` after detailed placement (run 6), with the four
-partitions at the corners and the spine between them, coloured by cell
-density. It is made by `make place-top` (`flow/image.tcl`).
+![rld_part routed](doc/images/rld_part_routed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at 943 ps
-from the committed scripts. Clock trees, routing, GDS and the full sign-off
-have not run yet.
+The routed partition (run 8) in its west placement, with the four bank macros
+on the outer edge, the run queue and reorder macros beside them, and every
+pin on the spine edge to the right. It is made by `make route-part`
+(`flow/image.tcl`).
 
 ## Targets and results
 
-| Target | Goal | Measured | Run, commit |
-|---|---|---|---|
-| Clock | 943 ps at SS, 0.63 V, 100 C | `rld_part` WNS -10.5 ps, `rld_top` +14.5 ps after placement, ideal clocks | runs 5, 6 at 7bc78d9 |
-| Hold at SS and FF | no negative slack | not run (no clock tree yet) | |
-| Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the workload run | bench at 7bc78d9 |
-| Partition cells | about 26,000 | 27,857 synthesized, `N_LANES` = 3 | run 5 |
-| Top cells | about 15,000 | 21,353 synthesized, 42% over the estimate | run 6 |
-| SLVT share | at most 35% | 13.0% partition, 10.5% top, placed | runs 5, 6 |
-| Partition utilization | 56% routed | 52.7% placed, before tree and hold buffers (estimate) | run 5 |
-| Channels | at most 10 um | 8.1 um widest, placed | run 5 |
-| Ingress to stream-buffer write | at most 5 cycles | 3 (south pair) and 4 (north pair) by design; not yet measured on the netlist | |
-| Lane request to SRAM address | one cycle | by design; not yet measured on the netlist | |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | not run | |
-| Scan | 8 chains a partition, 4 at the top | 8 chains of 708 flops; 4 chains of about 2,321 flops | runs 5, 6 |
-| Sign-off | SIGNOFF PASS at both levels | `lock`, `design`, `bench` pass at both levels; the rest not run | |
+Run 8 is the partition built and signed off from a clean checkout of commit
+1ffa959; runs 5 and 6 are placements at 7bc78d9. Figures that rest on the
+SRAMs' typical-only Liberty views (power, IR drop, the macros' timing) are
+estimates.
 
-Runs and their records are in [runs/](runs/index.rst). Figures that rest on
-the SRAMs' typical-only Liberty views are estimates.
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +27.5 ps (sign-off, extracted); `rld_top` +14.5 ps after placement, ideal clocks | 8; 6 |
+| Hold at SS and FF | no negative slack | `rld_part` +11.1 ps at FF, +26.4 ps at SS (sign-off); `rld_top` not run | 8 |
+| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.71 ns, hold +11.1 ps | 8 |
+| Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the workload run | bench, 8 |
+| Partition cells | about 26,000 | 27,857 synthesized with `N_LANES` = 3 (22,267 with 2) | 1, 2, 8 |
+| Top cells | about 15,000 | 21,353 synthesized, 42% over the estimate | 6 |
+| SLVT share | at most 35% | 13.0% partition, 10.5% top, placed | 5, 6 |
+| Partition utilization | 56% | 54.4% routed (cells and macros over a 92.1 x 184.1 um core) | 8 |
+| Channels | at most 10 um | 8.1 um widest | 5 |
+| Ingress pin to stream-buffer write | at most 5 cycles | 3 registers to the south pair's banks, 4 to the north pair's (write on the 4th and 5th edge) | own check, 5, 6 |
+| Lane request to SRAM address | one cycle | no register between any lane request flop and the bank pins | own check, 5 |
+| Static IR drop | 3% per rail, 0.8% in the partition | `rld_part` 0.42% (estimate); top not run | 8 |
+| Port register skew | within 30 ps of the mean | `rld_part` 12.4 ps; top not run | 8 |
+| Scan | 8 chains a partition, 4 at the top | 8 chains of 708 flops, 4 of 2,321 and 2,322, all shifted end to end | own check, 5, 6 |
+| DRC and LVS | clean | `rld_part` clean; top not run | 8 |
+| Sign-off | SIGNOFF PASS at both levels | `rld_part`: 25 checks pass, mutants open, record pending; `rld_top`: lock, design, bench, coverage, mutants and the early checks pass | 8, CI |
+
+The partition draws about 47.6 mW on the workload at the typical corner, of
+which 38.8 mW is the macros (an estimate). Runs and their records are in
+[runs/](runs/index.rst).
 
 ## Layout of the repository
 
