@@ -189,4 +189,3 @@ $(P)/6_gds.stamp: $(P)/6_final.odb FORCE
 	@$(stamp) $@ $(P)/6_final.def flow/gds.py $(KIT_LYT) $(KIT_TECH_LEF) $(KIT_LEFS) $(KIT_GDS)
 
 include scripts/checks.mk
-include flow/rld_top/stages.mk
