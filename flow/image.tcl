@@ -5,7 +5,7 @@ foreach lef [concat $cell_lefs $macro_lefs $::env(IMAGE_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# a routed level shows its wires on every signal layer; a placed one its macros, pins and cell density. The supply
+# a routed level shows its wires on every signal layer; a placed one its macros, pins and cell density. the supply
 # grid would hide both.
 if {[info exists ::env(IMAGE_VIEW)] && $::env(IMAGE_VIEW) eq "routed"} {
   save_image -width $::env(IMAGE_WIDTH) \

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # every flop becomes its scan twin of the same drive and threshold, under its own name; the twin has two more
-# pins, which odb's swapMaster refuses, so the flop is made anew. The chains are stitched after placement.
+# pins, which odb's swapMaster refuses, so the flop is made anew. the chains are stitched after placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

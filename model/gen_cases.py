@@ -111,8 +111,8 @@ def run_bytes(runs):
     return sum(len(run.data) for run in runs)
 
 
-# Phases follow one another on the ingress, each with its own streams and gaps.
-# A stream's packets are decoded as one list, so its sign mode carries over.
+# phases follow one another on the ingress, each with its own streams and gaps.
+# a stream's packets are decoded as one list, so its sign mode carries over.
 def phased_model(phases, seed):
     filler = random.Random(seed)
     streams = {}
@@ -184,9 +184,9 @@ def case_backpressure():
     rng = random.Random(102)
     streams = workload_streams(rng, 3, 512)
 
-    # Three configurations and three one-run packets lead every stream, so that
+    # three configurations and three one-run packets lead every stream, so that
     # they stand in the block together while the first egress stall holds P0.
-    # Only C0 enables the done interrupt, and a clear at the end removes it.
+    # only C0 enables the done interrupt, and a clear at the end removes it.
     lead_rng = random.Random(2102)
     for stream in range(4):
         lead = []
@@ -204,7 +204,7 @@ def case_reset():
 
 # every encoding on every stream
 
-# A patch at a gap of exactly 255 whose only set bit is bit 48 is a real patch,
+# a patch at a gap of exactly 255 whose only set bit is bit 48 is a real patch,
 # though its low patch bits read like a continuation entry.
 def wide_gap_patched(rng, signed):
     length = rng.randint(300, 512)
@@ -494,7 +494,7 @@ def case_config():
     return phases
 
 
-# A packet end leaves an interrupt under the enables then in force. The later
+# a packet end leaves an interrupt under the enables then in force. the later
 # configurations turn the enables off and on without a clear, which must
 # neither remove an interrupt nor raise one, and then clear done and error
 # one at a time.
@@ -519,11 +519,11 @@ def interrupt_sequence(rng):
     ]
 
 
-# Short packets with and without errors, in groups of a configuration that
+# short packets with and without errors, in groups of a configuration that
 # clears the error and sets its interrupt enable, then two packets of opposite
-# kinds. A group takes three packet-queue entries, so every 32 groups the packet
+# kinds. a group takes three packet-queue entries, so every 32 groups the packet
 # after each clear meets every one of the 16 entries once clean and once with
-# an error. The stream repeats this three times.
+# an error. the stream repeats this three times.
 def error_sequence(rng):
     packets = []
     for group in range(96):
@@ -611,7 +611,7 @@ def case_packet_ends():
     s.append(m.Packet(b""))
     phases = [(streams, None)]
 
-    # Then each stream alone on a slow ingress. The first run waits for its
+    # then each stream alone on a slow ingress. the first run waits for its
     # last byte with nothing decoded, and later headers wait at the written edge.
     gap_rng = random.Random(1701)
     for stream in range(4):

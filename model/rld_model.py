@@ -208,8 +208,8 @@ def join_runs(runs):
 
 # decoder
 
-# The decoder shares no code with the encoders above, so that each checks the
-# other. It walks the bytes with a cursor and reads packed fields bit by bit.
+# the decoder shares no code with the encoders above, so that each checks the
+# other. it walks the bytes with a cursor and reads packed fields bit by bit.
 class DecodeError(Exception):
     pass
 

@@ -9,7 +9,7 @@ module rld_age_order
   output logic [N_LANES-1:0][N_LANES-1:0] older
 );
 
-  // Ages count from one window below the read index. Every unfinished run
+  // ages count from one window below the read index. every unfinished run
   // starts above that point, so the order of two runs stays fixed while the
   // read index passes their first indices.
   logic [IDX_BITS-1:0] origin;

@@ -58,7 +58,7 @@ module rld_credit_counter #(
     end
   end
 
-  // The beat held uncounted in the input register, the beat that may be
+  // the beat held uncounted in the input register, the beat that may be
   // accepted while this result is registered and the beat it admits can each
   // take one row and one entry.
   assign rows_needed = 9'd2 + 9'(pending);

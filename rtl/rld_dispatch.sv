@@ -83,8 +83,8 @@ module rld_dispatch
     end
   end
 
-  // Value indices are 12 bits, so the skim unit is held below 3072 values
-  // ahead of the reorder read. Every index in flight, packet-queue entries
+  // value indices are 12 bits, so the skim unit is held below 3072 values
+  // ahead of the reorder read. every index in flight, packet-queue entries
   // included, then compares unambiguously with the read index.
   always_comb begin
     if (run_write) begin

@@ -52,7 +52,7 @@ module rld_egress_arbiter (
     end
   end
 
-  // A beat is taken only while the skid register is empty, so the grant never
+  // a beat is taken only while the skid register is empty, so the grant never
   // waits on m_axis_tready, which arrives late in the cycle.
   assign push = ~skid_valid & (|beat_valid);
   assign beat_take = {4{push}} & grant;

@@ -23,7 +23,7 @@ module rld_egress_fifo #(
   logic empty;
   logic [WIDTH-1:0] oldest;
 
-  // An item arriving at an empty queue is offered at once. It is written all
+  // an item arriving at an empty queue is offered at once. it is written all
   // the same, and both pointers pass it when it is taken, so that the write
   // enables do not wait for the packer's decision.
   assign empty = (count == '0);

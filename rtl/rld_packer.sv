@@ -44,9 +44,9 @@ module rld_packer (
   logic [63:0] first_value;
   logic [63:0] second_value;
 
-  // A beat of eight values stays open until the next item shows whether its
+  // a beat of eight values stays open until the next item shows whether its
   // packet ends there, so that an end sent alone as out_count 0 with out_last
-  // marks that beat instead of adding an empty one. The next item is looked
+  // marks that beat instead of adding an empty one. the next item is looked
   // at in the queue's storage only, to keep the bypass off the grant path.
   always_comb begin
     full = (build_count == 4'd8) & ~build_closed;
@@ -65,7 +65,7 @@ module rld_packer (
     second_value = head_data[127:64];
   end
 
-  // A configuration item waits until every earlier beat of its stream has
+  // a configuration item waits until every earlier beat of its stream has
   // left on the egress, so that its clears and enables fall between packets.
   assign config_apply = head_valid & head_config & (build_count == 4'd0) & ~build_closed & drained;
   assign config_byte = head_data[7:0];

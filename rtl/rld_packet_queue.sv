@@ -90,7 +90,7 @@ module rld_packet_queue
   end
 
   // skim pointer head, registered
-  // The head is loaded with the entry that stands at the skim pointer after
+  // the head is loaded with the entry that stands at the skim pointer after
   // this edge, the entry being pushed included, so that an end is seen no
   // later than the row that holds it.
   assign following_slot = complete_slot + 1'b1;
@@ -132,7 +132,7 @@ module rld_packet_queue
   assign pq_config = pq_end_pos[7:0];
 
   // retire pointer head, registered for the reorder read
-  // The head is reloaded for one cycle after each retire, and retire_hold
+  // the head is reloaded for one cycle after each retire, and retire_hold
   // stops the read meanwhile, so that no read pair passes the next entry.
   assign completed_waiting = retire_ptr != complete_ptr;
 

@@ -124,7 +124,7 @@ module rld_reorder
     end
   end
 
-  // An entry is written when its lap bit equals bit 9 of the index it holds
+  // an entry is written when its lap bit equals bit 9 of the index it holds
   // in the window, so reading it needs no clear.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -181,8 +181,8 @@ module rld_reorder
   assign retire = send_head | send_last;
   assign item = send_head | (take != 2'd0);
 
-  // The macros are read on the ready flags alone, ahead of the packet-queue
-  // compare, to keep that compare off the macro enables. A value read but not
+  // the macros are read on the ready flags alone, ahead of the packet-queue
+  // compare, to keep that compare off the macro enables. a value read but not
   // taken is read again later.
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
@@ -222,8 +222,8 @@ module rld_reorder
     end
   end
 
-  // Ready flags for the next read index come from the map as it stood at the
-  // start of this cycle. A value written at this edge shows a cycle later.
+  // ready flags for the next read index come from the map as it stood at the
+  // start of this cycle. a value written at this edge shows a cycle later.
   assign group_next = read_index[8:2] + 1'b1;
 
   always_comb begin

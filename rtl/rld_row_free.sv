@@ -22,8 +22,8 @@ module rld_row_free
   localparam int CANDIDATES = N_LANES + 2;
   localparam int ROW_PTR_BITS = ROW_BITS + 1;
 
-  // Every source of the limit only moves forward, so a limit taken from
-  // registered copies of them is late but never too far. A run being
+  // every source of the limit only moves forward, so a limit taken from
+  // registered copies of them is late but never too far. a run being
   // written to the run queue freezes the limit like a queued one, because
   // the skim position may already be past its start.
   logic [CANDIDATES-1:0][ROW_PTR_BITS-1:0] candidate_row;
@@ -59,8 +59,8 @@ module rld_row_free
   end
 
   // stage 2: distance from the freed row
-  // A lane cursor may step back to a row already freed, for instance to the
-  // start word of its next run. Such a row counts as distance zero and stops
+  // a lane cursor may step back to a row already freed, for instance to the
+  // start word of its next run. such a row counts as distance zero and stops
   // the freeing, where its wrapped distance would let it pass.
   always_comb begin
     for (int k = 0; k < CANDIDATES; k++) begin

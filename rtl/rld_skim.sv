@@ -135,7 +135,7 @@ module rld_skim
   logic [5:0] restart_offset;
 
   // distance from a position to a limit ahead of it, saturated at 31
-  // The upper bits are compared for equality against the precomputed
+  // the upper bits are compared for equality against the precomputed
   // position, so that no full subtraction lies on the walk path.
   function automatic logic [4:0] small_distance(input logic [POS_BITS-1:0] limit, input logic [POS_BITS-1:0] position,
                                                 input logic [POS_BITS-6:0] position_row_plus_one);
@@ -186,7 +186,7 @@ module rld_skim
     .end_pos(commit_end)
   );
 
-  // The window drops its lower half once the offset reaches the upper one,
+  // the window drops its lower half once the offset reaches the upper one,
   // so every offset below is taken after that move.
   assign settled_offset = {1'b0, offset[4:0]};
   assign settled_cursor = cursor - {offset[5], 5'd0};
@@ -195,7 +195,7 @@ module rld_skim
   assign next_valid = {1'b0, cursor} + 7'd1 < valid_bytes;
 
   // limits from the position
-  // An entry just completed still shows for one cycle, so it is ignored then.
+  // an entry just completed still shows for one cycle, so it is ignored then.
   assign end_known = pq_valid && !pq_is_token && !pq_complete;
   assign token_ready = pq_valid && pq_is_token && !pq_complete;
   assign pos_row_plus_one = pos[POS_BITS-1:5] + 9'd1;
@@ -212,7 +212,7 @@ module rld_skim
   assign pos_plus_one = pos + POS_BITS'(1);
   assign pos_plus_two = pos + POS_BITS'(2);
 
-  // The short-run sums add a small byte or value count to the low bits and
+  // the short-run sums add a small byte or value count to the low bits and
   // pick the precomputed upper bits by the carry, to keep the walk in one cycle.
   assign fast_pos_low = {1'b0, pos[3:0]} + {1'b0, fast_total};
   assign pos_upper_plus_one = pos[POS_BITS-1:4] + 10'd1;
@@ -283,7 +283,7 @@ module rld_skim
   end
 
   // long run commit
-  // The limits are taken from registered distances, one cycle old but from
+  // the limits are taken from registered distances, one cycle old but from
   // one cycle, so that the packet end and the fill are seen together.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -310,7 +310,7 @@ module rld_skim
   end
 
   // next packet start, kept in the window when it is close
-  // The distance is taken from the base before this cycle's window move and
+  // the distance is taken from the base before this cycle's window move and
   // corrected for the move, which keeps the base increment off this path.
   assign restart_distance = pq_next_start - {base_word, 3'b000};
   assign restart_inside = offset[5] ? restart_distance[6:5] == 2'b01 || restart_distance[6:5] == 2'b10 : !restart_distance[6];
@@ -436,7 +436,7 @@ module rld_skim
       end
 
       SKIP: begin
-        // Written bytes of a packet whose end is not known yet are all its
+        // written bytes of a packet whose end is not known yet are all its
         // own, so the position follows the fill to keep rows freeing.
         if (end_known && out_free) begin
           complete = 1'b1;
@@ -497,7 +497,7 @@ module rld_skim
   end
 
   // run queue write
-  // The entry register loads whenever it is free, so that its enable does
+  // the entry register loads whenever it is free, so that its enable does
   // not wait for the walk decision.
   always_ff @(posedge clk) begin
     if (rst) begin

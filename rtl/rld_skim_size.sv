@@ -15,7 +15,7 @@ module rld_skim_size
   output logic [POS_BITS-1:0] end_pos
 );
 
-  // The sum takes three cycles from stable header fields: operands, products,
+  // the sum takes three cycles from stable header fields: operands, products,
   // then the byte total.
   logic [9:0] data_count;
   logic [6:0] data_width;
@@ -77,8 +77,8 @@ module rld_skim_size
   end
 
   // products
-  // Each count is split so that no multiplier is longer than five by seven
-  // bits. The upper products are whole bytes, so only the lower ones round up.
+  // each count is split so that no multiplier is longer than five by seven
+  // bits. the upper products are whole bytes, so only the lower ones round up.
   always_ff @(posedge clk) begin
     if (rst) begin
       low_bits <= '0;

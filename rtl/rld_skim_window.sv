@@ -26,7 +26,7 @@ module rld_skim_window
   input  logic [255:0] fetch_data
 );
 
-  // Two halves of four words each. The lower half holds words base_word to
+  // two halves of four words each. the lower half holds words base_word to
   // base_word + 3 and the other half the four words after them, so advancing
   // the window only swaps the roles of the halves.
   logic [255:0] half_data [2];
@@ -98,7 +98,7 @@ module rld_skim_window
   assign shifted_lower_words = advance ? upper_words : lower_words;
   assign shifted_upper_words = advance ? 3'd0 : upper_words;
 
-  // Returning data is placed by its distance from the base, taken at the
+  // returning data is placed by its distance from the base, taken at the
   // grant, so that no subtraction lies on the paths to the window enables.
   assign to_lower = fetch_data_valid && pending_live && pending_distance == {8'd0, advance, 2'b00};
   assign to_upper = fetch_data_valid && pending_live && pending_distance == {7'd0, advance, !advance, 2'b00};
@@ -136,7 +136,7 @@ module rld_skim_window
   end
 
   // fetch request for the next cycle
-  // After a flush the new lower half is asked for at once, and the written
+  // after a flush the new lower half is asked for at once, and the written
   // count of its grant tells how much of it arrived.
   assign granted = fetch_request && fetch_grant;
   assign fill_distance = write_pos[POS_BITS-1:3] - base_word;

@@ -62,7 +62,7 @@ def main():
     groups = [("wd_in", data_ports), ("we_in", valid_port), ("addr_in", valid_port)]
     search_limit = args.max_registers + 4
 
-    # A bit's count is the shortest path, the edge on which it first reaches a bank. The longest path has no bound,
+    # a bit's count is the shortest path, the edge on which it first reaches a bank. the longest path has no bound,
     # because the credit counters and s_axis_tready feed back into the input register's enable.
     failures = []
     worst = {}

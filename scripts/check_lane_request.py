@@ -40,7 +40,7 @@ def main():
     banks = [instance for instance in module.instances if instance.master == BANK]
     targets = [("", net) for bank in banks for pin in ("addr_in", "ce_in") for net in bank.pins.get(pin, [])
                if not net.startswith("'")]
-    # A request flop also reaches the pins a cycle later through the lane's next request, so its shortest path is
+    # a request flop also reaches the pins a cycle later through the lane's next request, so its shortest path is
     # the one held to no register.
     distance = design_graph.registers_back(hierarchy, targets, 2)
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Shows that each layout check of the continuous-integration flow fails on a layout or constraint broken for it:
+# shows that each layout check of the continuous-integration flow fails on a layout or constraint broken for it:
 # scripts/test_ci_checks.sh LAYOUT.odb FOLDER, with the layout command in $LAYOUT
 set -u
 layout=$1

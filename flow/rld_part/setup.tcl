@@ -1,6 +1,6 @@
 # core from the first placement: 4,795 um2 of cells and taps, about 500 um2 more for the tree, hold buffers at the
 # memory inputs and timing repair, and 4,167 um2 of memories make 56% of 17,000 um2, about 2:1.
-# Height on the row grid (0.27 um), width on the site grid (0.054 um).
+# height on the row grid (0.27 um), width on the site grid (0.054 um).
 set core_width 92.124
 set core_height 184.14
 
