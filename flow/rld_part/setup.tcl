@@ -1,8 +1,7 @@
-# core from the first placement: 4,795 um2 of cells and taps, about 500 um2 more for the tree, hold buffers at the
-# memory inputs and timing repair, and 4,167 um2 of memories make 56% of 17,000 um2, about 2:1.
-# height on the row grid (0.27 um), width on the site grid (0.054 um).
+# core from the routed partition: 5,003 um2 of cells and taps and 4,167 um2 of memories make 56% of 16,400 um2,
+# about 2:1; height on the row grid (0.27 um), width on the site grid (0.054 um)
 set core_width 92.124
-set core_height 184.14
+set core_height 178.2
 
 # memory columns on the outer edge, pins toward the spine
 set column_gap 4.32
