@@ -13,13 +13,13 @@ its main sizes.
 Levels, clock and modes
 -----------------------
 
-========= =========== ========================================================
-Level     Module      Instances
-========= =========== ========================================================
-top       ``rld_top`` one
+========= ============ ========================================================
+Level     Module       Instances
+========= ============ ========================================================
+top       ``rld_top``  one
 partition ``rld_part`` ``u_part0`` south-west (R0), ``u_part1`` north-west (R0),
-                      ``u_part2`` south-east (MY), ``u_part3`` north-east (MY)
-========= =========== ========================================================
+                       ``u_part2`` south-east (MY), ``u_part3`` north-east (MY)
+========= ============ ========================================================
 
 There is one clock, ``core_clk``, created on the port ``clk`` at both levels.
 The mode ``func`` runs it at 943 ps with ``scan_en`` at 0, and the mode
@@ -196,7 +196,7 @@ only while every partition can take the largest beat (one row and one entry)
 after the beats accepted in the cycle are counted.
 
 Egress (``rld_egress_link``, ``rld_egress_fifo``, ``rld_packer``, ``rld_egress_arbiter``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each partition's ``out_*`` is registered at the spine, the south pair's
 through one more station on the way north, and enters a FIFO of 8 items,
@@ -227,7 +227,7 @@ that first samples it low.
 Floorplan
 ---------
 
-The partition's core is 92.1 x 184.1 um (run 5), its long edge on the spine.
+The partition's core is 92.1 x 178.2 um (run 9), its long edge on the spine.
 In the west placement the four banks stand in one column on the west edge and
 the run queue and the four reorder macros in a second column beside them, run
 queue to the south, every macro with its pins toward the spine. Both columns
@@ -239,7 +239,9 @@ signal and clock pins sit on the spine edge on M4 and M6, from south to north
 in the order ingress, clock, reset, credits and status, scan, egress. The
 east pair is mirrored about a vertical axis, which keeps every pin's height.
 
-The top's die is 224.4 x 395.6 um (run 6). The partitions sit at the four
+The top's die was 224.4 x 395.6 um around the first partition outline of
+92.1 x 184.1 um (run 6), and shrinks by twice the partition's 5.9 um with the
+outline of run 9. The partitions sit at the four
 corners on the routing grid, the west pair as drawn and the east pair
 mirrored, with a spine of 40 um between them, widened from the 20 um of the
 first estimate because global routing overflowed along it (see the runs'
@@ -323,8 +325,10 @@ cells with scan flops come to about 4,000 um2, and clock tree, repair and the
 SRAM hold buffers add 10 to 25% by routing, so about 4,900 um2. At the target
 utilization of 56% the core is then 16,200 um2, or 90 x 180 um. The bank
 column is 168 um tall and the second column 162.4 um, so a core 180 um tall
-holds both with rows to spare at their ends. This estimate is rechecked after
-the first placement from the measured cell area.
+holds both with rows to spare at their ends. The first placement gave a core
+of 92.1 x 184.1 um, which routed at 54.4% (run 8) with 5,003 um2 of cells and
+taps. From that figure the core is 92.1 x 178.2 um (16,417 um2), which routes
+at 56% (run 9).
 
 The top's die holds two partitions side by side with a spine of about 20 um
 between them, and two above each other with a gap of at most 10 um and a strip
