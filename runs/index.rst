@@ -109,3 +109,14 @@ cause and the fix of each run that decided something.
      - 33,361
      - 5,003
      - Partition route
+   * - 9
+     - rld_part
+     - sign-off, core 178.2 um tall
+     - +28.7
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 33,288
+     - 5,012
+     - Partition route

@@ -63,3 +63,65 @@ record     failed: no ``runs/signoff.csv`` existed yet
 
 The routed utilization is 54.4% (5,003 um2 of cells and 4,167 um2 of macros
 in 16,964 um2), two points under the target of 56%.
+
+Run 9 shrank the core to 660 rows, 92.1 x 178.2 um, from run 8's figures,
+and repeated the clean build and the whole sign-off at commit 934d8f8 with
+``--record``, which wrote ``runs/signoff.csv``. The routed utilization is
+56.3%, the router left no marker, and every check that applies passed but
+the mutant score, which stays open:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 52 s
+  PASS  size         2 of 2 items passed, 62 s
+  PASS  structure    6 of 6 items passed, 68 s
+  PASS  design       14 of 14 items passed, 86 s
+  PASS  parasitics   3 of 3 items passed, 251 s
+  PASS  electrical   13 of 13 items passed, 252 s
+  PASS  slack        36 of 36 items passed, 255 s
+  PASS  corners      11 of 11 items passed, 258 s
+  PASS  lvs          7 of 7 items passed, 298 s
+  PASS  bench        15 of 15 items passed, 304 s
+  PASS  crossings    2 of 2 items passed, 355 s
+  PASS  equiv        6 of 6 items passed, 527 s
+  PASS  routing      6 of 6 items passed, 600 s
+  PASS  grid         7 of 7 items passed, 643 s
+  PASS  coverage     3 of 3 items passed, 694 s
+  PASS  gatesim      24 of 24 items passed, 1056 s
+  PASS  macros       15 of 15 items passed, 1064 s
+  PASS  drc          3 of 3 items passed, 1091 s
+  PASS  rtl          7 of 7 items passed, 1094 s
+  PASS  exceptions   3 of 3 items passed, 1137 s
+  PASS  clocks       10 of 10 items passed, 1138 s
+  PASS  constrained  19 of 19 items passed, 1138 s
+  PASS  sdc          20 of 20 items passed, 1139 s
+  PASS  power        3 of 3 items passed, 1183 s
+  OPEN  mutants      1 of 2 items passed, 1233 s
+  PASS  ir           2 of 2 items passed, 1395 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN rld_part (not signed off): 26 passed; open: mutants; not applicable: frozen, antenna, rebuilt, le
+
+=============== ========= =========
+Figure          Run 8     Run 9
+=============== ========= =========
+core (um)       92.1 x    92.1 x
+                184.1     178.2
+utilization     54.4%     56.3%
+setup, SS (ps)  +27.5     +28.7
+hold, SS (ps)   +26.4     +29.1
+hold, FF (ps)   +11.1     +7.1
+port skew (ps)  12.4      10.1
+IR drop         0.42%     0.42%
+power (mW)      47.6      47.7
+=============== ========= =========
+
+Hold at FF is the thinnest margin. Flat timing at the top, where a
+partition's hold was 4 to 6 ps worse than alone on this kit, has not been
+run yet.
