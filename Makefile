@@ -90,19 +90,19 @@ check-floorplan: $(P)/3_4_detail.odb
 test-check-floorplan: $(P)/3_4_detail.odb
 	scripts/test_check_floorplan.py $(P)/3_4_detail.def flow/rld_part/setup.tcl $(P)/check_floorplan_test $(KIT_LEFS)
 
-# views of the placed partition for the top: abstract LEF, and Liberty written one corner to a session, without
+# views of the routed partition for the top: abstract LEF, and Liberty written one corner to a session, without
 # port drivers
 abstract-part: $(P)/abstract/rld_part.lef $(P)/abstract/rld_part_SS.lib $(P)/abstract/rld_part_FF.lib \
   $(P)/abstract/rld_part_TT.lib
 $(P)/abstract/rld_part.lef: $(P)/abstract.stamp
 	mkdir -p $(@D)
-	ABSTRACT_LEF=$@ $(call layout_script,rld_part,$(P)/3_4_detail.odb,flow/abstract.tcl,$@.log)
+	ABSTRACT_LEF=$@ $(call layout_script,rld_part,$(P)/6_final.odb,flow/abstract.tcl,$@.log)
 $(P)/abstract/rld_part_%.lib: $(P)/abstract.stamp
 	mkdir -p $(@D)
 	FLOW_CORNER=$* SDC_NO_DRIVERS=1 ABSTRACT_LIB=$@ \
-	  $(call layout_script,rld_part,$(P)/3_4_detail.odb,flow/abstract.tcl,$@.log)
-$(P)/abstract.stamp: $(P)/3_4_detail.odb FORCE
-	@$(stamp) $@ $(P)/3_4_detail.odb flow/abstract.tcl $(FLOW_FILES) flow/rld_part/setup.tcl constraints/rld_part.sdc
+	  $(call layout_script,rld_part,$(P)/6_final.odb,flow/abstract.tcl,$@.log)
+$(P)/abstract.stamp: $(P)/6_final.odb FORCE
+	@$(stamp) $@ $(P)/6_final.odb flow/abstract.tcl $(FLOW_FILES) flow/rld_part/setup.tcl constraints/rld_part.sdc
 
 $(eval $(call synthesis_rules,rld_top,$(T),$(RTL),rld_part))
 $(eval $(call stage_rules,rld_top,2_1_floorplan,$(T)/synth/netlist.v,flow/rld_top/floorplan.tcl))
@@ -189,3 +189,4 @@ $(P)/6_gds.stamp: $(P)/6_final.odb FORCE
 	@$(stamp) $@ $(P)/6_final.def flow/gds.py $(KIT_LYT) $(KIT_TECH_LEF) $(KIT_LEFS) $(KIT_GDS)
 
 include scripts/checks.mk
+include flow/rld_top/stages.mk

@@ -1,6 +1,10 @@
 source flow/setup.tcl
 
-estimate_parasitics -placement
+# views of the routed partition: the clock is propagated through its built tree and the wires are extracted, so
+# the top's tree sees the partition's clock pin and internal latency as they are
+set ::clock_tree_built 1
+read_constraints constraints/$design.sdc
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # every layer that the block uses is closed over its whole area, so the top routes over it on M7 alone
 if {[info exists ::env(ABSTRACT_LEF)]} {

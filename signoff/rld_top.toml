@@ -3,8 +3,8 @@ design = "designs/rld_top.json"
 
 [files]
 synth = "build/flow/rld_top/synth/netlist.v"
-def = "build/flow/rld_top/final.def"
-gds = "build/flow/rld_top/final.gds"
+def = "build/flow/rld_top/6_final.def"
+gds = "build/flow/rld_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -54,7 +54,7 @@ model = ["macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "rld_part"
 lef = "build/flow/rld_part/abstract/rld_part.lef"
-gds = "build/flow/rld_part/final.gds"
+gds = "build/flow/rld_part/6_final.gds"
 lib = { slow = "build/flow/rld_part/abstract/rld_part_SS.lib", typical = "build/flow/rld_part/abstract/rld_part_TT.lib", fast = "build/flow/rld_part/abstract/rld_part_FF.lib" }
 
 [[inserted]]
