@@ -240,8 +240,8 @@ in the order ingress, clock, reset, credits and status, scan, egress. The
 east pair is mirrored about a vertical axis, which keeps every pin's height.
 
 The top's die was 224.4 x 395.6 um around the first partition outline of
-92.1 x 184.1 um (run 6), and shrinks by twice the partition's 5.9 um with the
-outline of run 9. The partitions sit at the four
+92.1 x 184.1 um (run 6), and is 224.4 x 383.7 um around the outline of run 9
+(run 10). The partitions sit at the four
 corners on the routing grid, the west pair as drawn and the east pair
 mirrored, with a spine of 40 um between them, widened from the 20 um of the
 first estimate because global routing overflowed along it (see the runs'
@@ -258,7 +258,15 @@ the rest of the spine, so that the port registers at both edges sit within 30
 ps of their mean at every corner. Inside a partition one tree serves the
 registers and the memories' clock gates. Synthesis infers clock gates on
 registers with enables, and each memory wrapper gates the macro's clocks by
-its enables. The clock trees are not built yet.
+its enables.
+
+The partition's tree (run 9) has about 700 buffers, 172 ps of latency at SS
+and 26 ps of skew, and its port registers sit within 10 ps of their mean.
+The top's tree (run 10) runs from the south port to a buffer near the die
+centre and splits south and north. It is balanced against the partitions'
+internal latency, which their routed timing views carry, and its 902 port
+registers at both edges sit within 12.4 ps of their mean at SS and 12.1 ps at
+FF.
 
 Test
 ----

@@ -120,3 +120,14 @@ cause and the fix of each run that decided something.
      - 33,288
      - 5,012
      - Partition route
+   * - 10
+     - rld_top
+     - final, routed, extracted
+     - +20.3
+     - 0
+     - +15.2 (FF)
+     - 4 (global), 0 after detailed routing
+     - 0
+     - 31,717
+     - 
+     - Top route

@@ -17,7 +17,7 @@ $(eval $(call top_stage_rules,5_2_route,$(T)/5_1_global_route.odb,flow/detail_ro
 $(eval $(call top_stage_rules,6_final,$(T)/5_2_route.odb,flow/final.tcl))
 
 .PHONY: route-top
-route-top: $(T)/6_report.txt $(T)/6_final.gds
+route-top: $(T)/6_report.txt $(T)/6_final.gds $(T)/routed.png
 
 # timing of the final layout on extracted parasitics, both corners, with the port registers' clock spread
 $(T)/6_report.txt: $(T)/6_report.stamp
@@ -44,3 +44,10 @@ $(T)/6_gds.stamp: $(T)/6_final.odb FORCE
 	  $(KIT_GDS)
 $(T)/6_merge.stamp: $(T)/6_top_cells.gds $(PART_GDS) FORCE
 	@$(stamp) $@ $(T)/6_top_cells.gds $(PART_GDS) flow/merge_gds.py
+
+# picture of the routed top, the partitions drawn from their abstract
+$(T)/routed.png: $(T)/routed.stamp
+	IMAGE_VIEW=routed IMAGE_DEF=$(T)/6_final.def IMAGE_LEFS=$(PARTITION_VIEWS)/rld_part.lef IMAGE_PNG=$@ IMAGE_WIDTH=300 \
+	  $(picture) > $@.log 2>&1
+$(T)/routed.stamp: $(T)/6_final.odb FORCE
+	@$(stamp) $@ $(T)/6_final.def $(PARTITION_VIEWS)/rld_part.lef flow/image.tcl flow/kit.tcl

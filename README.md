@@ -8,44 +8,50 @@ an 8 KB stream buffer, a run queue and a reorder buffer in nine SRAM macros. It
 is hardened once and placed four times around the spine of `rld_top`, the
 west pair as drawn and the east pair mirrored.
 
-**Status: not signed off.** The partition `rld_part` is routed from the
-committed scripts and passes every sign-off check that applies to it but one
-open item, the mutant score (24 of 30 against 26, see
-[runs/mutants.rst](runs/mutants.rst)): its verdict is SIGNOFF OPEN. The top is placed; its clock
-tree, routing, GDS and sign-off, and flat timing across both levels, have not
-been run from committed scripts.
+**Status: not signed off.** Both levels are built from the committed
+scripts to routed databases and GDS. The partition `rld_part` passes every
+sign-off check that applies to it but one open item, the mutant score (24 of
+30 against 26, see [runs/mutants.rst](runs/mutants.rst)): its verdict is
+SIGNOFF OPEN. The top `rld_top` meets setup and hold on extracted wires in
+the flow, and has passed the sign-off checks listed below; its full sign-off,
+flat timing across both levels and the sum of both levels' IR drop have not
+been run.
 
-![rld_part routed](doc/images/rld_part_routed.png)
+![rld_top routed](doc/images/rld_top_routed.png)
 
-The routed partition (run 9) in its west placement, with the four bank macros
-on the outer edge, the run queue and reorder macros beside them, and every
-pin on the spine edge to the right. It is made by `make route-part`
-(`flow/image.tcl`).
+The routed top (run 10): the four partitions at the corners, the east pair
+mirrored, and the spine between them, where the ingress, the four returns and
+the top's logic run on M2 to M7 (M7 shown in pink). It is made by
+`make route-top` (`flow/image.tcl`); `make route-part` draws the routed
+partition in [doc/images](doc/images/rld_part_routed.png).
 
 ## Targets and results
 
 Run 9 is the partition built and signed off from a clean checkout of commit
-934d8f8; runs 5 and 6 are placements at 7bc78d9. Figures that rest on the
+934d8f8, and run 10 both levels built from a clean checkout of f2674b0; runs
+5 and 6 are placements at 7bc78d9. Figures that rest on the
 SRAMs' typical-only Liberty views (power, IR drop, the macros' timing) are
 estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +28.7 ps (sign-off, extracted); `rld_top` +14.5 ps after placement, ideal clocks | 9; 6 |
-| Hold at SS and FF | no negative slack | `rld_part` +7.1 ps at FF, +29.1 ps at SS (sign-off); `rld_top` not run | 9 |
+| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +28.7 ps (sign-off, extracted); `rld_top` +20.3 ps (flow, extracted) | 9; 10 |
+| Hold at SS and FF | no negative slack | `rld_part` +7.1 ps at FF, +29.1 ps at SS (sign-off); `rld_top` +15.2 ps at FF, +38.1 ps at SS (flow, extracted) | 9; 10 |
 | Shift mode, 10 ns | no negative slack | `rld_part` setup +7.76 ns, hold +7.1 ps | 9 |
 | Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the workload run | bench, 9 |
 | Partition cells | about 26,000 | 27,857 synthesized with `N_LANES` = 3 (22,267 with 2) | 1, 2, 9 |
-| Top cells | about 15,000 | 21,353 synthesized, 42% over the estimate | 6 |
+| Top cells | about 15,000 | 21,352 synthesized, 42% over the estimate | 10 |
 | SLVT share | at most 35% | 13.0% partition, 10.5% top, placed | 5, 6 |
 | Partition utilization | 56% | 56.3% routed (cells and macros over a 92.1 x 178.2 um core) | 9 |
 | Channels | at most 10 um | 7.9 um widest | 9 |
 | Ingress pin to stream-buffer write | at most 5 cycles | 3 registers to the south pair's banks, 4 to the north pair's (write on the 4th and 5th edge) | own check, 5, 6 |
 | Lane request to SRAM address | one cycle | no register between any lane request flop and the bank pins | own check, 5 |
 | Static IR drop | 3% per rail, 0.8% in the partition | `rld_part` 0.42% (estimate); top not run | 9 |
-| Port register skew | within 30 ps of the mean | `rld_part` 10.1 ps; top not run | 9 |
+| Port register skew | within 30 ps of the mean | `rld_part` 10.1 ps (sign-off); `rld_top` 12.4 ps at SS, 12.1 ps at FF (flow) | 9; 10 |
 | Scan | 8 chains a partition, 4 at the top | 8 chains of 708 flops, 4 of 2,321 and 2,322, all shifted end to end | own check, 5, 6 |
-| DRC and LVS | clean | `rld_part` clean; top not run | 9 |
+| DRC and LVS | clean | `rld_part` clean (sign-off); `rld_top` no router marker, sign-off DRC and LVS not run | 9; 10 |
+| Flat timing and port budgets | every partition port within its budget in all four placements | not run | |
+| Four-state reset | no control output unknown after reset | none unknown, in the RTL and both placed netlists | own check, 5, 6 |
 | Sign-off | SIGNOFF PASS at both levels | `rld_part`: SIGNOFF OPEN, 26 checks pass, mutants open; `rld_top`: lock, design, bench, coverage, mutants and the early checks pass | 9, CI |
 
 The partition draws about 47.7 mW on the workload at the typical corner, of
