@@ -190,3 +190,11 @@ $(P)/6_gds.stamp: $(P)/6_final.odb FORCE
 
 include scripts/checks.mk
 include flow/rld_top/stages.mk
+
+# the whole sign-off from the sources: both levels to GDS, the sign-off command at each level, then the project's
+# own checks; the partition runs first, since the top's levels check reads its verdict
+.PHONY: signoff
+signoff: route-part abstract-part route-top
+	signoff run -j 8 signoff/rld_part.toml
+	signoff run -j 8 signoff/rld_top.toml
+	$(MAKE) own-checks

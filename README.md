@@ -93,4 +93,9 @@ global placement with its checks, equivalence of that netlist with the RTL,
 the floorplan check and its failing-input test, and `signoff --early` on both
 levels. `.ci/run` runs it on a clean checkout.
 
-Other targets: `make place-part`, `make abstract-part`, `make place-top`.
+`make signoff` builds both levels to GDS from the sources (`make route-part`,
+`make abstract-part`, `make route-top`), runs `signoff` on each level and then
+the project's own checks (`make own-checks`: ingress bound, one-cycle lane
+request, scan shift through every chain, four-state reset, SLVT share). It
+runs outside CI and takes about an hour and a half, most of it in the top's
+sign-off.
