@@ -97,5 +97,5 @@ levels. `.ci/run` runs it on a clean checkout.
 `make abstract-part`, `make route-top`), runs `signoff` on each level and then
 the project's own checks (`make own-checks`: ingress bound, one-cycle lane
 request, scan shift through every chain, four-state reset, SLVT share). It
-runs outside CI and takes about an hour and a half, most of it in the top's
+runs outside CI and takes over an hour, most of it in the top's
 sign-off.
