@@ -34,7 +34,26 @@ within 12.4 ps of their mean at SS (mean 273.8 ps, south half 276.1, north
 half 272.6) and 12.1 ps at FF, against the limit of 30 ps (review item
 R-11). The four partition clock pins see 146 ps at SS and 95 ps at FF.
 
+Sign-off's layout and timing checks ran on run 10, with the partitions timed
+by their routed views, with placement, routing, grid, macros, electrical,
+slack and levels selected::
+
+  PASS  placement    4 of 4 items passed, 248 s
+  PASS  electrical   13 of 13 items passed, 265 s
+  PASS  slack        36 of 36 items passed, 266 s
+  PASS  grid         7 of 7 items passed, 353 s
+  PASS  macros       7 of 7 items passed, 378 s
+  PASS  routing      6 of 6 items passed, 558 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  SIGNOFF PARTIAL rld_top (not signed off): 6 passed; open: levels; not run: lock, design, bench, coverage, muta
+
+Setup slack is +18.6 ps at SS and hold +14.7 ps at FF, in both modes and at
+every corner. The levels check stays open because the partition's own verdict
+is open (its mutant score).
+
 In the trial with the scratch views, 7,080 of the top's cells were hold
 buffers, 3,164 of them on scan inputs, because the top's chains are stitched
-by location and not in tree order; run 10 was not counted. Sign-off of the top, flat timing across both levels and the sum of
-both levels' IR drop were not run in full; see the README for what was.
+by location and not in tree order; run 10 was not counted.
+
+The rest of the top's sign-off, flat timing across both levels and the sum
+of both levels' IR drop were not run; see the README for what was.

@@ -13,9 +13,9 @@ scripts to routed databases and GDS. The partition `rld_part` passes every
 sign-off check that applies to it but one open item, the mutant score (24 of
 30 against 26, see [runs/mutants.rst](runs/mutants.rst)): its verdict is
 SIGNOFF OPEN. The top `rld_top` meets setup and hold on extracted wires in
-the flow, and has passed the sign-off checks listed below; its full sign-off,
-flat timing across both levels and the sum of both levels' IR drop have not
-been run.
+sign-off's slack check, alone with the partition's timing views, and has
+passed the other sign-off checks listed below; its full sign-off, flat timing
+across both levels and the sum of both levels' IR drop have not been run.
 
 ![rld_top routed](doc/images/rld_top_routed.png)
 
@@ -35,9 +35,9 @@ estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +28.7 ps (sign-off, extracted); `rld_top` +20.3 ps (flow, extracted) | 9; 10 |
-| Hold at SS and FF | no negative slack | `rld_part` +7.1 ps at FF, +29.1 ps at SS (sign-off); `rld_top` +15.2 ps at FF, +38.1 ps at SS (flow, extracted) | 9; 10 |
-| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.76 ns, hold +7.1 ps | 9 |
+| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +28.7 ps; `rld_top` +18.6 ps (sign-off, extracted, each level alone) | 9; 10 |
+| Hold at SS and FF | no negative slack | `rld_part` +7.1 ps at FF, +29.1 ps at SS; `rld_top` +14.7 ps at FF, +38.0 ps at SS (sign-off, each level alone) | 9; 10 |
+| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.76 ns, hold +7.1 ps; `rld_top` setup +7.46 ns, hold +14.7 ps | 9; 10 |
 | Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the workload run | bench, 9 |
 | Partition cells | about 26,000 | 27,857 synthesized with `N_LANES` = 3 (22,267 with 2) | 1, 2, 9 |
 | Top cells | about 15,000 | 21,352 synthesized, 42% over the estimate | 10 |
@@ -52,7 +52,7 @@ estimates.
 | DRC and LVS | clean | `rld_part` clean (sign-off); `rld_top` no router marker, sign-off DRC and LVS not run | 9; 10 |
 | Flat timing and port budgets | every partition port within its budget in all four placements | not run | |
 | Four-state reset | no control output unknown after reset | none unknown, in the RTL and both placed netlists | own check, 5, 6 |
-| Sign-off | SIGNOFF PASS at both levels | `rld_part`: SIGNOFF OPEN, 26 checks pass, mutants open; `rld_top`: lock, design, bench, coverage, mutants and the early checks pass | 9, CI |
+| Sign-off | SIGNOFF PASS at both levels | `rld_part`: SIGNOFF OPEN, 26 checks pass, mutants open. `rld_top`: placement, electrical, slack, grid, macros and routing pass on run 10, levels is open with the partition, and lock, design, bench, coverage, mutants and the early checks pass in CI; the rest has not run | 9, 10, CI |
 
 The partition draws about 47.7 mW on the workload at the typical corner, of
 which 38.8 mW is the macros (an estimate). Runs and their records are in
