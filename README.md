@@ -91,7 +91,13 @@ which runs the reference model's tests, `signoff` on the function checks of
 both levels (lock, design, bench, coverage, mutants), the partition's flow through
 global placement with its checks, equivalence of that netlist with the RTL,
 the floorplan check and its failing-input test, and `signoff --early` on both
-levels. `.ci/run` runs it on a clean checkout.
+levels, the top's with the routed partition's views, for which CI also routes
+the partition. `.ci/run` runs it on a clean checkout in about 18 minutes.
+
+Hand-off views are not collected by a target yet: the GDS and netlist of each
+level and the partition's LEF and Liberty lie in `build/flow/` after
+`make signoff`, the SDC in `constraints/`, and no SPEF or top-level LEF is
+written.
 
 `make signoff` builds both levels to GDS from the sources (`make route-part`,
 `make abstract-part`, `make route-top`), runs `signoff` on each level and then
