@@ -55,8 +55,8 @@ In the trial with the scratch views, 7,080 of the top's cells were hold
 buffers, 3,164 of them on scan inputs, because the top's chains are stitched
 by location and not in tree order; run 10 was not counted.
 
-A second selection on the same layout passed parasitics, corners, power, lvs
-and ir. The top's static drop is 0.75% on VDD and 1.04% on VSS against its
+A second selection on the same layout passed parasitics, corners, power, lvs,
+ir, clocks, sdc, constrained and exceptions. The top's static drop is 0.75% on VDD and 1.04% on VSS against its
 share of 2.2%, but the configuration gives sign-off no bump positions, so
 the grid is fed over all its top straps, which the sign-off notes call
 optimistic; the bump model of the plan (40 um pitch, 16 um pads) is not yet
@@ -64,5 +64,5 @@ configured. Added to the partition's 0.42%, the rails come to 1.17% and 1.46%
 of the 3% limit, an estimate on both counts.
 
 Flat timing across both levels and the top's equivalence, gate simulation,
-crossings, clocks and DRC checks have not completed; see the README for what
+crossings and DRC checks have not completed; see the README for what
 was run.

@@ -52,7 +52,7 @@ estimates.
 | DRC and LVS | clean | `rld_part` clean (sign-off); `rld_top` no router marker, sign-off DRC and LVS not run | 9; 10 |
 | Flat timing and port budgets | every partition port within its budget in all four placements | not run | |
 | Four-state reset | no control output unknown after reset | none unknown, in the RTL and both placed netlists | own check, 5, 6 |
-| Sign-off | SIGNOFF PASS at both levels | `rld_part`: SIGNOFF OPEN, 26 checks pass, mutants open. `rld_top`: placement, electrical, slack, grid, macros, routing, parasitics, corners, power, lvs and ir pass on run 10, levels is open with the partition, and lock, design, bench, coverage, mutants and the early checks pass in CI; the rest has not run | 9, 10, CI |
+| Sign-off | SIGNOFF PASS at both levels | `rld_part`: SIGNOFF OPEN, 26 checks pass, mutants open. `rld_top`: placement, electrical, slack, grid, macros, routing, parasitics, corners, power, lvs, ir, clocks, sdc, constrained and exceptions pass on run 10, levels is open with the partition, and lock, design, bench, coverage, mutants and the early checks pass in CI; the rest has not run | 9, 10, CI |
 
 The partition draws about 47.7 mW on the workload at the typical corner, of
 which 38.8 mW is the macros (an estimate). Runs and their records are in
