@@ -56,7 +56,7 @@ buffers, 3,164 of them on scan inputs, because the top's chains are stitched
 by location and not in tree order; run 10 was not counted.
 
 A second selection on the same layout passed parasitics, corners, power, lvs,
-ir, clocks, sdc, constrained and exceptions. The top's static drop is 0.75% on VDD and 1.04% on VSS against its
+ir, clocks, sdc, constrained, exceptions and drc. The top's static drop is 0.75% on VDD and 1.04% on VSS against its
 share of 2.2%, but the configuration gives sign-off no bump positions, so
 the grid is fed over all its top straps, which the sign-off notes call
 optimistic; the bump model of the plan (40 um pitch, 16 um pads) is not yet
@@ -64,5 +64,5 @@ configured. Added to the partition's 0.42%, the rails come to 1.17% and 1.46%
 of the 3% limit, an estimate on both counts.
 
 Flat timing across both levels and the top's equivalence, gate simulation,
-crossings and DRC checks have not completed; see the README for what
+crossings checks have not run; see the README for what
 was run.

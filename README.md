@@ -49,10 +49,10 @@ estimates.
 | Static IR drop | 3% per rail: 0.8% partition, 2.2% top | `rld_part` 0.42%; `rld_top` 0.75% VDD, 1.04% VSS fed over all its top straps, not the bump model (both estimates) | 9; 10 |
 | Port register skew | within 30 ps of the mean | `rld_part` 10.1 ps (sign-off); `rld_top` 12.4 ps at SS, 12.1 ps at FF (flow) | 9; 10 |
 | Scan | 8 chains a partition, 4 at the top | 8 chains of 708 flops, 4 of 2,321 and 2,322, all shifted end to end | own check, 5, 6 |
-| DRC and LVS | clean | `rld_part` clean (sign-off); `rld_top` no router marker, sign-off DRC and LVS not run | 9; 10 |
+| DRC and LVS | clean | clean at both levels (sign-off) | 9; 10 |
 | Flat timing and port budgets | every partition port within its budget in all four placements | not run | |
 | Four-state reset | no control output unknown after reset | none unknown, in the RTL and both placed netlists | own check, 5, 6 |
-| Sign-off | SIGNOFF PASS at both levels | `rld_part`: SIGNOFF OPEN, 26 checks pass, mutants open. `rld_top`: placement, electrical, slack, grid, macros, routing, parasitics, corners, power, lvs, ir, clocks, sdc, constrained and exceptions pass on run 10, levels is open with the partition, and lock, design, bench, coverage, mutants and the early checks pass in CI; the rest has not run | 9, 10, CI |
+| Sign-off | SIGNOFF PASS at both levels | `rld_part`: SIGNOFF OPEN, 26 checks pass, mutants open. `rld_top`: placement, electrical, slack, grid, macros, routing, parasitics, corners, power, lvs, ir, clocks, sdc, constrained, exceptions and drc pass on run 10, levels is open with the partition, and lock, design, bench, coverage, mutants and the early checks pass in CI; the rest has not run | 9, 10, CI |
 
 The partition draws about 47.7 mW on the workload at the typical corner, of
 which 38.8 mW is the macros (an estimate). Runs and their records are in
