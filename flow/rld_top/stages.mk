@@ -51,3 +51,8 @@ $(T)/routed.png: $(T)/routed.stamp
 	  $(picture) > $@.log 2>&1
 $(T)/routed.stamp: $(T)/6_final.odb FORCE
 	@$(stamp) $@ $(T)/6_final.def $(PARTITION_VIEWS)/rld_part.lef flow/image.tcl flow/kit.tcl
+
+# bump model for the top's IR drop, from the routed top's straps; the output is committed
+.PHONY: bump-sources
+bump-sources: $(T)/6_final.odb
+	python3 scripts/bump_sources.py --def $(T)/6_final.def --output signoff/rld_top.bumps.toml
