@@ -56,7 +56,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # ingress
 set ingress [get_ports {in_valid in_data[*] in_last in_bytes[*] in_config}]
-set_input_delay {*}$outside -max 566 $ingress
+# the beat reaches the north pair up to 586 ps after the mean clock in flat timing, so ingress keeps 650 ps of the
+# period outside
+set_input_delay {*}$outside -max 650 $ingress
 set_input_delay {*}$outside -min 0 $ingress
 set ingress_credits [get_ports {in_credit in_token_credit}]
 set_output_delay {*}$outside -max 566 $ingress_credits
@@ -74,11 +76,19 @@ set_output_delay {*}$outside -max 566 [get_ports st_*]
 set_output_delay {*}$outside -min 0 [get_ports st_*]
 
 # scan
+# the top passes scan_in straight from its south edge to the partitions, and in flat timing the north pair's chains
+# start 2,310 ps after the mean clock in shift mode and 1.4 ps before it at the fast corner
 set scan_budget 566
 if {$mode eq "shift"} {
-  set scan_budget 2000
+  set scan_budget 2500
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+if {$mode eq "func"} {
+  # with scan_en at 0 every scan flop takes its data input, so scan_in reaches no register; only its hold check
+  # stays. Equivalence with the RTL, run with scan_en at 0, shows that scan_in reaches nothing
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}

@@ -83,3 +83,8 @@ if {$mode ne "shift"} {
   # carry no result, so only their hold check stays
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
+if {$mode eq "func"} {
+  # with scan_en at 0 every scan flop takes its data input, so scan_in reaches no register; only its hold check
+  # stays. Equivalence with the RTL, run with scan_en at 0, shows that scan_in reaches nothing
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
