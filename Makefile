@@ -190,11 +190,16 @@ $(P)/6_gds.stamp: $(P)/6_final.odb FORCE
 
 include scripts/checks.mk
 include flow/rld_top/stages.mk
+include flow/handoff.mk
 
 # the whole sign-off from the sources: both levels to GDS, the sign-off command at each level, then the project's
 # own checks; the partition runs first, since the top's levels check reads its verdict
 .PHONY: signoff
 signoff: route-part abstract-part route-top
-	signoff run -j 8 signoff/rld_part.toml
-	signoff run -j 8 signoff/rld_top.toml
-	$(MAKE) own-checks
+	status=0; \
+	signoff run -j 8 signoff/rld_part.toml || status=1; \
+	signoff run -j 8 signoff/rld_top.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	scripts/ir_sum.py build/signoff/rld_part/report.json build/signoff/rld_top/report.json || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status

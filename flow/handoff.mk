@@ -1,0 +1,80 @@
+# hand-off views of both levels from their routed databases, and flat timing across the levels
+
+H ?= build/handoff
+FLAT ?= build/flat
+MODES = func shift
+
+HANDOFF_PART = $(addprefix $(H)/rld_part/rld_part,.gds .lef _SS.lib _TT.lib _FF.lib .v .spef _pins.csv \
+  $(addsuffix .sdc,$(addprefix _,$(MODES))))
+HANDOFF_TOP = $(addprefix $(H)/rld_top/rld_top,.gds .v .spef $(addsuffix .sdc,$(addprefix _,$(MODES))))
+
+.PHONY: handoff flat-timing
+handoff: $(HANDOFF_PART) $(HANDOFF_TOP) flat-timing
+	cp $(FLAT)/budgets.csv $(FLAT)/port_table.csv $(H)/rld_part/
+	ls -l $(H)/rld_part $(H)/rld_top
+
+# views that the flow already wrote
+$(H)/rld_part/rld_part.gds: $(P)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(H)/rld_part/rld_part.lef: $(P)/abstract/rld_part.lef
+	mkdir -p $(@D)
+	cp $< $@
+$(H)/rld_part/rld_part_%.lib: $(P)/abstract/rld_part_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+$(H)/rld_part/rld_part.v: $(P)/6_final.odb
+	mkdir -p $(@D)
+	cp $(P)/6_final.v $@
+$(H)/rld_top/rld_top.gds: $(T)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+$(H)/rld_top/rld_top.v: $(T)/6_final.odb
+	mkdir -p $(@D)
+	cp $(T)/6_final.v $@
+
+# extracted wires and the pin order, then the constraints of each mode as the timer read them
+$(H)/rld_part/rld_part.spef $(H)/rld_part/rld_part_pins.csv &: $(H)/rld_part/views.stamp
+	mkdir -p $(@D)
+	SIGNOFF_MODE=func HANDOFF_SPEF=$(H)/rld_part/rld_part.spef HANDOFF_PINS=$(H)/rld_part/rld_part_pins.csv \
+	  $(call layout_script,rld_part,$(P)/6_final.odb,flow/handoff.tcl,$(H)/rld_part/views.log)
+$(H)/rld_part/rld_part_%.sdc: $(H)/rld_part/views.stamp
+	mkdir -p $(@D)
+	SIGNOFF_MODE=$* HANDOFF_SDC=$@ $(call layout_script,rld_part,$(P)/6_final.odb,flow/handoff.tcl,$@.log)
+$(H)/rld_part/views.stamp: $(P)/6_final.odb FORCE
+	@mkdir -p $(@D)
+	@$(stamp) $@ $(P)/6_final.odb flow/handoff.tcl $(FLOW_FILES) flow/rld_part/setup.tcl constraints/rld_part.sdc
+
+$(H)/rld_top/rld_top.spef: $(H)/rld_top/views.stamp
+	mkdir -p $(@D)
+	SIGNOFF_MODE=func HANDOFF_SPEF=$@ $(call layout_script,rld_top,$(T)/6_final.odb,flow/handoff.tcl,$@.log)
+$(H)/rld_top/rld_top_%.sdc: $(H)/rld_top/views.stamp
+	mkdir -p $(@D)
+	SIGNOFF_MODE=$* HANDOFF_SDC=$@ $(call layout_script,rld_top,$(T)/6_final.odb,flow/handoff.tcl,$@.log)
+$(H)/rld_top/views.stamp: $(T)/6_final.odb FORCE
+	@mkdir -p $(@D)
+	@$(stamp) $@ $(T)/6_final.odb flow/handoff.tcl $(FLOW_FILES) flow/rld_top/setup.tcl constraints/rld_top.sdc \
+	  $(TOP_VIEWS)
+
+# flat timing, one session for each mode and corner, on the hand-off netlists, wires and the top's constraints
+FLAT_SESSIONS = $(foreach mode,$(MODES),$(mode)_SS $(mode)_FF)
+FLAT_INPUTS = $(H)/rld_part/rld_part.v $(H)/rld_part/rld_part.spef $(H)/rld_top/rld_top.v $(H)/rld_top/rld_top.spef
+$(FLAT)/%.txt: $(FLAT)/flat.stamp
+	mkdir -p $(@D)
+	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_SDC=$(H)/rld_top/rld_top_$(word 1,$(subst _, ,$*)).sdc \
+	  FLAT_PARTITION_NETLIST=$(H)/rld_part/rld_part.v FLAT_PARTITION_SPEF=$(H)/rld_part/rld_part.spef \
+	  FLAT_TOP_NETLIST=$(H)/rld_top/rld_top.v FLAT_TOP_SPEF=$(H)/rld_top/rld_top.spef \
+	  FLAT_REPORT=$@ FLAT_PORTS=$(FLAT)/$*.csv $(layout_command) flow/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || \
+	  { tail -20 $(FLAT)/$*.log; false; }
+$(FLAT)/flat.stamp: $(FLAT_INPUTS) $(addprefix $(H)/rld_top/rld_top_,$(addsuffix .sdc,$(MODES))) FORCE
+	@mkdir -p $(@D)
+	@$(stamp) $@ $(filter-out FORCE,$^) flow/flat_timing.tcl flow/kit.tcl flow/lib.tcl
+
+# the check: slack, each level's clock spread, and every partition port against its budget in all four placements
+flat-timing: $(addprefix $(FLAT)/,$(addsuffix .txt,$(FLAT_SESSIONS))) \
+  $(addprefix $(H)/rld_part/rld_part_,$(addsuffix .sdc,$(MODES)))
+	scripts/flat_check.py $(foreach mode,$(MODES),--sdc $(mode) $(H)/rld_part/rld_part_$(mode).sdc) \
+	  --flat $(addprefix $(FLAT)/,$(addsuffix .csv,$(FLAT_SESSIONS))) \
+	  --reports $(addprefix $(FLAT)/,$(addsuffix .txt,$(FLAT_SESSIONS))) \
+	  --table $(FLAT)/port_table.csv --budgets $(FLAT)/budgets.csv
