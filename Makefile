@@ -132,6 +132,7 @@ ci: ci-model ci-function ci-flow test-ci-checks equivalence-part check-floorplan
 
 ci-model:
 	python3 tests/test_model.py
+	python3 tests/test_flat_checks.py
 
 ci-function:
 	$(SIGNOFF) signoff/rld_part.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/rld_part.function
