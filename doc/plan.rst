@@ -283,12 +283,55 @@ analysis.
 Budgets
 -------
 
-The partition's first budgets give the outside 60% of the period on every
-port, 566 ps, and 2 ns of the 10 ns period on the scan ports in shift mode.
-Every partition port is registered on both sides, so the outside path is a
-flop in the spine and its wire to the pin. After the first flat timing run
-the budgets are to be set to what one partition netlist meets in all four
-placements.
+Partition budgets count from the mean clock arrival at the partition's own
+registers. The first budgets gave the outside 60% of the period on every
+port (566 ps), and 2 ns of the 10 ns period on the scan ports in shift mode.
+Every data port is registered on both sides, so the outside path is a flop in
+the spine and its wire to the pin. The scan ports are the exception: the top
+passes ``scan_in`` from its south edge straight to the partitions and
+``scan_out`` straight back.
+
+The first flat timing run (run 11) put 82 port timings outside these
+budgets. The spine's station S2 reaches the north pair's ``in_data`` up to
+586 ps after the partitions' mean clock, and the north pair's scan chains see
+the top's 2 ns scan budget plus about 300 ps of wire. At the fast corner the
+top's registers are clocked about 26 ps before the partitions' registers, so
+``scan_in`` arrives up to 1.4 ps before the partitions' mean clock. The
+budgets were then set as follows, each met by the one partition netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Late (ps)
+     - Early (ps)
+   * - ``in_valid``, ``in_data``, ``in_last``, ``in_bytes``, ``in_config``
+     - both
+     - 650
+     - 0
+   * - ``scan_in``
+     - shift
+     - 2,500
+     - -20
+   * - ``scan_in``
+     - functional
+     - no setup check
+     - -20
+   * - ``scan_out``
+     - shift
+     - 2,500
+     - 0
+   * - every other port
+     - both
+     - 566
+     - 0
+
+In functional mode ``scan_en`` is 0, so every scan flop takes its data input
+and ``scan_in`` reaches no register. Its setup check is then false at both
+levels and only its hold check stays. The equivalence of each level's layout
+netlist with the RTL, run with ``scan_en`` at 0, shows that ``scan_in``
+reaches nothing there.
 
 Sizes and margins
 -----------------
