@@ -131,3 +131,14 @@ cause and the fix of each run that decided something.
      - 31,717
      - 
      - Top route
+   * - 11
+     - flat, runs 9 and 10
+     - flat timing, both modes, SS and FF
+     - +7.1
+     - 0
+     - +11.9 (FF)
+     - 
+     - 
+     - 
+     - 
+     - Flat timing
