@@ -12,6 +12,7 @@ from pathlib import Path
 
 TARGET_UTILIZATION = 56.0
 UTILIZATION_BAND = 12.0
+ROUTED_BAND = 1.0
 MAX_CHANNEL = 10.0
 MIN_LOGIC_WIDTH = 20.0
 SCAN_CHAINS = 8
@@ -99,7 +100,7 @@ class Layout:
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", entry)
 
 
-def check_utilization(layout, sizes, failures, report):
+def check_utilization(layout, sizes, failures, report, routed=False):
     x0, y0, x1, y1 = layout.die
     core = (x1 - x0) * (y1 - y0)
     used = 0.0
@@ -111,6 +112,14 @@ def check_utilization(layout, sizes, failures, report):
         used += width * height
     utilization = 100.0 * used / core
     report.append(f"utilization {utilization:.1f}% of {core:.0f} um2 (target {TARGET_UTILIZATION}% when routed)")
+    if routed:
+        if utilization > TARGET_UTILIZATION + ROUTED_BAND:
+            failures.append(f"utilization {utilization:.1f}% is above the target of {TARGET_UTILIZATION}% by more "
+                            f"than {ROUTED_BAND} point when routed")
+        if utilization < TARGET_UTILIZATION - ROUTED_BAND:
+            failures.append(f"utilization {utilization:.1f}% is below the target of {TARGET_UTILIZATION}% by more "
+                            f"than {ROUTED_BAND} point when routed")
+        return
     if utilization > TARGET_UTILIZATION:
         failures.append(f"utilization {utilization:.1f}% is above the target of {TARGET_UTILIZATION}% before routing")
     if utilization < TARGET_UTILIZATION - UTILIZATION_BAND:
@@ -311,6 +320,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("settings")
     parser.add_argument("lefs", nargs="+", help="cell and macro LEF files, for the sizes")
+    parser.add_argument("--routed", action="store_true", help="the routed partition, held to the target itself")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lefs)
@@ -318,7 +328,7 @@ def main():
     layout = Layout(args.def_file, sizes)
     failures = []
     report = []
-    check_utilization(layout, sizes, failures, report)
+    check_utilization(layout, sizes, failures, report, args.routed)
     check_macros(layout, settings, failures, report)
     check_pins(layout, settings, failures, report)
     check_chains(layout, settings, failures, report)

@@ -7,11 +7,15 @@ MACRO_MODELS = $(sort $(wildcard macros/*.v))
 PART_NETLIST = $(P)/3_4_detail.v
 TOP_NETLIST = $(T)/3_4_detail.v
 
-.PHONY: own-checks check-ingress-bound check-lane-request check-scan-part check-scan-top check-reset-x \
+.PHONY: own-checks check-floorplan-routed test-check-floorplan-routed check-ingress-bound check-lane-request check-scan-part check-scan-top check-reset-x \
   check-reset-x-netlists check-slvt test-own-checks
 
 own-checks: check-ingress-bound check-lane-request check-scan-part check-scan-top check-reset-x \
-  check-reset-x-netlists check-slvt
+  check-reset-x-netlists check-slvt check-floorplan-routed
+
+# the routed partition's utilization, channels, pins, chains and layers
+check-floorplan-routed: $(P)/6_final.odb
+	scripts/check_floorplan.py $(P)/6_final.def flow/rld_part/setup.tcl $(KIT_LEFS) --routed
 
 # ingress pin to bank write, counted through both levels in every placement
 check-ingress-bound: $(P)/3_4_detail.odb $(T)/3_4_detail.odb
@@ -59,8 +63,12 @@ check-slvt: $(P)/3_4_detail.odb $(T)/3_4_detail.odb
 	scripts/cell_mix.py $(PART_NETLIST)
 	scripts/cell_mix.py $(TOP_NETLIST)
 
-# every check above must fail on a netlist or RTL broken for it
-test-own-checks: $(P)/3_4_detail.odb $(T)/3_4_detail.odb
+# every check above must fail on a netlist, layout or RTL broken for it
+test-check-floorplan-routed: $(P)/6_final.odb
+	scripts/test_check_floorplan.py $(P)/6_final.def flow/rld_part/setup.tcl $(OWN)/floorplan_routed_test $(KIT_LEFS) \
+	  --routed
+
+test-own-checks: $(P)/3_4_detail.odb $(T)/3_4_detail.odb test-check-floorplan-routed
 	python3 tests/test_checks.py --part $(PART_NETLIST) --top $(TOP_NETLIST) --top-def $(T)/3_4_detail.def \
 	  --lef $(KIT_LEFS) --kit-models $(KIT_CELL_MODELS) --macro-models $(MACRO_MODELS) --rtl $(RTL) \
 	  --simulator $(OWN_SIMULATOR) --work $(OWN)/test

@@ -64,8 +64,9 @@ SETTING_CASES = [
 ]
 
 
-def run(def_file, settings, lefs):
-    result = subprocess.run([sys.executable, str(CHECK), str(def_file), str(settings), *lefs],
+def run(def_file, settings, lefs, routed=False):
+    result = subprocess.run([sys.executable, str(CHECK), str(def_file), str(settings), *lefs,
+                             *(["--routed"] if routed else [])],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -76,11 +77,12 @@ def main():
     parser.add_argument("settings", type=Path)
     parser.add_argument("folder", type=Path)
     parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--routed", action="store_true", help="the routed partition")
     args = parser.parse_args()
     args.folder.mkdir(parents=True, exist_ok=True)
 
     failures = 0
-    status, output = run(args.def_file, args.settings, args.lefs)
+    status, output = run(args.def_file, args.settings, args.lefs, args.routed)
     print(f"{'pass' if status == 0 else 'FAIL'}: the good floorplan passes")
     if status != 0:
         print(output)
@@ -103,7 +105,7 @@ def main():
                 failures += 1
                 continue
             def_file.write_text(text)
-        status, output = run(def_file, settings_file, args.lefs)
+        status, output = run(def_file, settings_file, args.lefs, args.routed)
         caught = status != 0 and message in output
         print(f"{'pass' if caught else 'FAIL'}: a broken {name} is refused")
         if not caught:
