@@ -175,6 +175,20 @@ take effect at most 64 cycles after the later of its last beat's acceptance
 and the TLAST transfer of the stream's previous data packet. ``stat_busy`` falls at most 16 cycles after
 the stream's last egress beat, once the stream has no accepted input left.
 
+Throughput
+----------
+
+Each run is decoded by one lane, which produces the values of a direct run
+at one value a cycle whatever their width. A data packet that holds a single
+direct run of up to 512 values leaves the egress at 0.95 values a cycle or
+more, counted as its values over the cycles from its first beat to its last
+inclusive, when its partition holds no other work and no data beat of its
+stream arrives until its last beat has been sent. Data beats arriving in that
+time slow the run, because each one takes all four banks of the partition for
+a cycle. The bound holds while the egress is stalled for no more than a few
+cycles at a time, since such a packet needs only one egress beat in eight
+cycles.
+
 Reset
 -----
 

@@ -399,8 +399,19 @@ def case_delta_varints():
 # buffer fill and reorder window
 
 def case_fill():
+    # each burst starts with one direct run of 512 64-bit values on an idle
+    # partition. a configuration packet of 640 beats, which writes no row,
+    # follows it so that no data beat reaches the partition while its lane
+    # decodes the run.
+    single_rng = random.Random(1501)
+
+    def single_run_lead():
+        run = make_direct(single_rng, 512, 64, False)
+        spacer = bytes(single_rng.getrandbits(8) for _ in range(640 * m.BEAT_BYTES - 1))
+        return [m.data_packet([run], False), m.config_packet(0, spacer)]
+
     rng = random.Random(501)
-    packets = []
+    packets = single_run_lead()
     for _ in range(2):
         runs = [make_direct(rng, 512, 64, False) for _ in range(4)]
         packets.append(m.data_packet(runs, False))
@@ -409,7 +420,7 @@ def case_fill():
     # then a burst of each other stream in turn, each filling its own buffer
     for stream in (0, 1, 3):
         runs = [make_direct(rng, 512, rng.choice((56, 64)), False) for _ in range(4)]
-        phases.append(({stream: [m.data_packet(runs, False)]}, None))
+        phases.append(({stream: single_run_lead() + [m.data_packet(runs, False)]}, None))
     return phases
 
 

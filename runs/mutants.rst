@@ -10,37 +10,76 @@ through every packet-queue entry, slow ingress at packet ends), which caught
 the packet queue's error bit, the error interrupt enable of stream 3 and the
 gap-255 patch continuation.
 
-============ ============== ================ =========================
+The partition then stood at 24 of 30 with six survivors. One of them, a
+constant bit in the skim window's fill distance, makes the skim unit see one
+more written word than there is. While it waits at the written edge it then
+fetches the same unwritten words again and again (3,255 grants a partition in
+a fill burst, against 13), and each fetch takes all four banks from the lanes.
+It changes no value, so the bench caught it only once a throughput bound was
+stated. The interface now states that a packet of one direct run of up to 512
+values, decoded alone, leaves at 0.95 values a cycle or more, and the ``fill``
+run leads every stream's burst with such a packet of 64-bit values, followed by
+a configuration packet of 640 beats so that no data beat reaches the partition
+while the run is decoded. The bench prints the slowest of the four as
+``single_run_values_per_cycle``::
+
+    stream 2 packet 0: 512 values in cycles 180 to 684, 1.0139 values a cycle
+    stream 0 packet 0: 512 values in cycles 3716 to 4220, 1.0139 values a cycle
+    FIGURE single_run_values_per_cycle 1.0139
+
+With the mutant the same packets leave at 0.56 values a cycle and the run
+fails. The bound sits 6% below the measured 1.014, which leaves room for a
+header fetch or a bank conflict now and then but not for a lane that loses a
+cycle in four.
+
+============ ============== ================ ================================
 Level        All modules    Control logic    Run
-============ ============== ================ =========================
+============ ============== ================ ================================
 ``rld_top``  26 of 30       19 of 20         after the widened cases
 ``rld_part`` 24 of 30       19 of 20         after the widened cases
-============ ============== ================ =========================
+``rld_top``  26 of 30       19 of 20         with the single-run bound
+``rld_part`` 25 of 30       19 of 20         with the single-run bound
+============ ============== ================ ================================
 
-The partition still misses the first bar by two. Each survivor was traced to
-the behaviour it changes:
+The partition still misses the first bar by one. The five survivors were
+traced through the RTL, and the port traces (``s_axis_tready``, status,
+``irq`` and every egress beat, cycle by cycle) of all twelve bench runs were
+compared with and without each of the three sequential ones:
 
-============================================== ===================================================
-Survivor                                       Effect
-============================================== ===================================================
-``rld_part.sv`` ``st_busy`` terms stuck at 0   none at the top's ports: the spine's own credit
-                                               counters cover every accepted beat until the
-                                               partition frees or retires it
-``rld_regfile_128x64.sv`` macro write enable   none: the wrapper's write clock gate still takes
-stuck at 1                                     the true enable, so no write edge reaches the macro
-``rld_dispatch.sv`` reset value of the end     none: the value is used only before the first run,
-index, bit 5                                   when the distance ahead is far below its limit
-``rld_lane.sv`` extract mask compare, bit 3    none: ``15 < x`` equals ``15 < (x ^ 8)`` for every
-                                               7-bit ``x``
-``rld_skim_window.sv`` fill distance, bit 0    speed only: the skim unit fetches a word early
-                                               and finds nothing new (fill and long runs about 2%
-                                               slower)
-``rld_dispatch.sv`` end index, bit 9 stuck     speed only: the skim unit is held 2,560 values
-at 1                                           ahead of the read instead of 3,072
-============================================== ===================================================
+========================================= ====================================================
+Survivor                                  Effect
+========================================= ====================================================
+``rld_part.sv`` ``ingress_busy |          none at the ports. Each removed term implies a row
+rows_busy | queue_busy`` stuck at 0 in    or packet-queue credit not yet returned, and the
+``st_busy``                               spine's credit counters keep ``stat_busy`` high one
+                                          cycle longer than ``st_busy`` would, south and north.
+                                          Port traces identical in every run.
+``rld_regfile_128x64.sv`` ``wen_in`` of   none. The write clock gate still takes the true
+reorder macro 3 stuck at 1                enable, so no write edge reaches the macro without
+                                          it.
+``rld_dispatch.sv`` reset value of        none. The value is read only before the first run
+``index_end`` 32 instead of 0             after a reset, when the read index is 0 and a lead
+                                          of 32 is far below 3,072. Port traces identical.
+``rld_lane.sv`` lane 0 extract mask,      none. The compare is ``15 < x``, which holds exactly
+bit 3 of the width inverted               when bits 6:4 of ``x`` are not all zero.
+``rld_dispatch.sv`` bit 9 of the run's    timing only. When the run's last index has bit 9
+end index stuck at 1                      clear its end is taken 512 too high, so the skim
+                                          unit stops 2,560 to 3,071 values ahead of the read
+                                          instead of 3,072. Values and order are unchanged.
+                                          ``s_axis_tready`` shifts by a few cycles in the two
+                                          encodings runs (13,761 cycles against 13,744).
+========================================= ====================================================
 
-The three that change no output are not proved so by sign-off, which gives
-up after about a minute, and stay counted as survivors. The two that change
-only speed would need a throughput bound for the long-run and fill cases,
-which the specification does not state. The miss stays listed in
-``signoff/pending`` until a test catches them.
+The last one is the only survivor that any input can show at the ports, and
+only as a shift of ``s_axis_tready`` by a few cycles, which the interface
+leaves free because room in a partition depends on its internal freeing
+point. A throughput bound tight enough to see 0.1% would not be a
+specification. The four others change no port in any cycle but are not proved
+so by sign-off, which gives up after about a minute, and stay counted as
+survivors. The miss stays listed in ``signoff/pending``.
+
+Not checked: the long-run and short-run figures of the ``long_runs`` and
+``short_runs`` runs still have no stated bound, and the single-run bound is
+measured on 64-bit direct runs only. Patched-base runs with many patches
+decode below one value a cycle (0.89 for 20 patches in 512 values), so the
+bound does not cover them.
