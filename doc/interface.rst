@@ -268,11 +268,61 @@ Ingress transfers: a data beat (``in_valid``, not ``in_config``) takes one
 stream-buffer row, and a last beat also takes one packet-queue entry. A
 configuration token (``in_valid`` and ``in_config``) takes one packet-queue
 entry and no row. The spine starts with 256 row credits and 16 packet-queue
-credits for each partition and sends only what its credits allow.
+credits for each partition and sends only what its credits allow. The
+partition takes every transfer on the edge that samples ``in_valid`` high.
+``in_bytes`` is read only on a last beat, ``in_last`` and ``in_bytes`` are
+ignored on a configuration token, and while ``in_valid`` is low the other
+ingress inputs are ignored.
 
 Egress items: an item is present in a cycle where ``out_count`` is nonzero or
 ``out_last`` or ``out_config`` is set. Items leave in stream order. A
 partition starts with 8 egress credits and sends an item only with a credit,
 and the spine returns one on ``out_credit`` for each item that leaves its FIFO.
 An item with ``out_count`` 0 and ``out_last`` set ends a packet whose values
-have already been sent.
+have already been sent. A configuration item has ``out_count`` 0 and
+``out_last`` low. Because ``out_credit`` is registered, a credit returned in
+one cycle can be spent on an item presented two cycles later at the earliest.
+
+Busy
+~~~~
+
+The partition holds work in a cycle when one of the following is true,
+counting the transfers taken up to the edge that starts the cycle and the
+credits and items presented up to the end of the cycle:
+
+* a row credit or a packet-queue credit has been taken and not returned,
+* an egress item is owed, which is a value to be sent once every byte of its
+  run has been taken, the end of a data packet once its last beat has been
+  taken, and a configuration item once its token has been taken,
+* an egress item is presented in the cycle.
+
+``st_busy`` is registered, and in every cycle it shows whether the partition
+held work in the cycle before. A transfer taken on edge ``t`` raises
+``st_busy`` from the cycle after edge ``t+1``. When the work runs out,
+``st_busy`` falls one cycle after the last credit is returned or two cycles
+after the last item is presented, whichever is later.
+
+A packet can leave the partition without work before its last beat arrives,
+when every run received so far has been decoded and sent and its rows are
+free, so ``st_busy`` can be low inside a packet. The spine's ``stat_busy``
+stays high meanwhile, because the packer holds the packet's latest values
+until the packet's end is known.
+
+Reset
+~~~~~
+
+``rst_n`` is registered once inside the partition, so its registers are reset
+on every edge that follows an edge that samples ``rst_n`` low. The spine's
+registers on the partition ports are reset on the same edges. A reset
+discards every transfer, credit and item in the partition.
+
+* From the second cycle after the first edge that samples ``rst_n`` low,
+  ``in_credit``, ``in_token_credit``, ``st_busy``, ``out_count``,
+  ``out_last``, ``out_error`` and ``out_config`` are low until the partition
+  has new work. In the cycle before, they can still
+  show work from before the reset, which the spine's registers discard.
+* After the first edge that samples ``rst_n`` high, the partition holds 256
+  free rows, 16 free packet-queue entries and 8 egress credits. A transfer can
+  be presented in the cycle that follows that edge and is taken on the next
+  edge. The first data beat after a reset must start a packet, and the spine
+  returns no egress credit for items sent before the reset.

@@ -3,6 +3,7 @@
 import os
 import random
 import sys
+from collections import namedtuple
 
 import rld_model as m
 
@@ -631,6 +632,223 @@ def case_packet_ends():
     return phases
 
 
+# partition cases
+
+# the partition bench plays the spine for one stream. it reads the transfers
+# (data beats and configuration tokens) and, one record each, the values,
+# packet ends and configuration bytes that the partition must send for them.
+PART_STREAM = 0
+ITEM_VALUE = 0
+ITEM_END = 1
+ITEM_CONFIG = 2
+
+Transfer = namedtuple("Transfer", "data bytes last config gap due")
+
+
+# byte offset after each whole run, up to the first run that fails
+def run_ends(payload, signed):
+    reader = m._Reader(payload)
+    ends = []
+    while reader.position < len(payload):
+        try:
+            values = len(m._decode_run(reader, signed))
+        except m.DecodeError:
+            break
+        ends.append((reader.position, values))
+    return ends
+
+
+# due gives the values whose runs the transfer completes. pauses maps
+# (packet number, beat number) to idle cycles before that beat.
+def part_transfers(packets, filler, gaps, pauses):
+    transfers = []
+    signed = False
+    for number, packet in enumerate(packets):
+        if packet.config:
+            signed = bool(packet.config_byte & m.CFG_SIGNED)
+            data = (filler.getrandbits(256) & ~0xFF) | packet.config_byte
+            gap = pauses.get((number, 0), gaps())
+            transfers.append(Transfer(data, m.BEAT_BYTES, 0, 1, gap, 0))
+            continue
+        ends = run_ends(packet.payload, signed)
+        taken = 0
+        for index, beat in enumerate(m.packet_beats(packet, PART_STREAM, filler)):
+            limit = min(len(packet.payload), (index + 1) * m.BEAT_BYTES)
+            due = 0
+            while taken < len(ends) and ends[taken][0] <= limit:
+                due += ends[taken][1]
+                taken += 1
+            size = bin(beat.keep).count("1") if beat.last else m.BEAT_BYTES
+            gap = pauses.get((number, index), gaps())
+            transfers.append(Transfer(beat.data, size, int(beat.last), 0, gap, due))
+    return transfers
+
+
+def part_items(packets):
+    m.stream_egress(PART_STREAM, packets)
+    items = []
+    signed = False
+    for packet in packets:
+        if packet.config:
+            signed = bool(packet.config_byte & m.CFG_SIGNED)
+            items.append((ITEM_CONFIG, packet.config_byte, 0))
+            continue
+        values, error = m.decode_packet(packet.payload, signed)
+        items += [(ITEM_VALUE, value, 0) for value in values]
+        items.append((ITEM_END, len(values), int(error)))
+    return items
+
+
+def transfer_record(transfer):
+    if not 0 <= transfer.gap < 1 << 16 or not 0 <= transfer.due < 1 << 16:
+        raise ValueError("gap and due are 16 bits")
+    word = transfer.data
+    word |= transfer.bytes << 256
+    word |= transfer.last << 262
+    word |= transfer.config << 263
+    word |= transfer.gap << 264
+    word |= transfer.due << 280
+    return f"{word:074x}"
+
+
+def item_record(item):
+    kind, value, error = item
+    return f"{value | (kind << 64) | (error << 66):017x}"
+
+
+def write_part_case(name, transfers, items):
+    def write(suffix, lines):
+        with open(os.path.join(CASE_DIR, f"{name}.{suffix}.hex"), "w") as handle:
+            handle.write(m.GENERATED_LINE + "\n")
+            for line in lines:
+                handle.write(line + "\n")
+
+    due = sum(transfer.due for transfer in transfers)
+    values = sum(1 for item in items if item[0] == ITEM_VALUE)
+    if due != values:
+        raise AssertionError(f"{name}: transfers complete {due} values, the items hold {values}")
+    write("in", (transfer_record(transfer) for transfer in transfers))
+    write("out", (item_record(item) for item in items))
+    write("len", (f"{len(transfers):08x}", f"{len(items):08x}"))
+
+
+# one stream of a block case, led by a configuration that restores the reset state
+def reused(case, stream):
+    built = case()
+    phases = built if isinstance(built, list) else [(built[0], None)]
+    packets = [m.config_packet(0)]
+    for phase_streams, _ in phases:
+        packets += phase_streams.get(stream, [])
+    return packets
+
+
+def case_part_encodings():
+    packets = reused(case_encodings_unsigned, 0) + reused(case_encodings_signed, 0)
+    rng = random.Random(811)
+    return packets, lambda: 0 if rng.random() < 0.9 else rng.randint(1, 6), {}
+
+
+def case_part_packet_ends():
+    packets = []
+    for stream in range(4):
+        packets += reused(case_packet_ends, stream)
+    rng = random.Random(812)
+    return packets, lambda: 0 if rng.random() < 0.7 else rng.randint(1, 12), {}
+
+
+def case_part_config():
+    packets = reused(case_config, 0) + reused(case_config, 3)
+    rng = random.Random(813)
+    return packets, lambda: 0 if rng.random() < 0.8 else rng.randint(1, 4), {}
+
+
+def case_part_runs():
+    packets = reused(case_delta_varints, 2) + reused(case_short_runs, 1) + reused(case_window, 3)
+    return packets, lambda: 0, {}
+
+
+def case_part_long():
+    packets = reused(case_long_runs, 1) + reused(case_fill, 2)
+    return packets, lambda: 0, {}
+
+
+# work held and work done at the partition's ports, each after an idle spell
+def case_part_hold():
+    rng = random.Random(814)
+    packets = [m.config_packet(0)]
+    pauses = {}
+
+    def add(packet, pause_beats=(), lead=700, pause=400):
+        pauses[(len(packets), 0)] = lead
+        for beat in pause_beats:
+            pauses[(len(packets), beat)] = pause
+        packets.append(packet)
+
+    # the first beats of one long run, with nothing to decode until the rest
+    add(m.data_packet([make_direct(rng, 512, 64, False)], False), (40,), pause=600)
+
+    # a header in, its data not
+    add(m.data_packet([make_direct(rng, 200, 16, False)] + mixed_runs(rng, 100, False), False), (1,))
+
+    # whole runs up to a row boundary, then the rest of the packet
+    for last_run in (make_direct(rng, 1, 7, False), make_short_repeat(rng, 3, 1, False),
+                     make_delta(rng, 1, 0, False), make_direct(rng, 2, 64, False)):
+        runs = fill_runs(rng, 64 - len(last_run.data), False) + [last_run]
+        add(m.data_packet(runs + mixed_runs(rng, 80, False), False), (2,))
+
+    # a packet that ends after its last full beat
+    runs = [make_direct(rng, 40, 7, False), make_delta(rng, 30, 4, False)]
+    runs += fill_runs(rng, 96 - run_bytes(runs), False)
+    add(m.data_packet(runs, False, late_end=True), (3,))
+
+    # single tokens and empty packets on an idle partition
+    add(m.config_packet(m.CFG_SIGNED))
+    add(m.Packet(b""))
+    add(m.config_packet(0))
+    add(m.data_packet([make_short_repeat(rng, 5, 2, False)], False))
+
+    # a run cut by its packet end, the end after a spell
+    runs = mixed_runs(rng, 60, False) + [make_direct(rng, 100, 12, False)]
+    add(cut_packet(runs, 70), (2,))
+    add(m.data_packet(mixed_runs(rng, 300, False), False))
+    return packets, lambda: 0, pauses
+
+
+def case_part_fill():
+    packets = reused(case_fill, 0)
+
+    # packet ends and tokens with no values, so that the packet queue fills while the egress waits
+    rng = random.Random(815)
+    for _ in range(48):
+        packets.append(m.Packet(b"") if rng.random() < 0.5 else m.config_packet(rng.getrandbits(8) & ~m.CFG_SIGNED))
+    packets.append(m.data_packet([make_direct(rng, 512, 64, False) for _ in range(3)], False))
+    return packets, lambda: 0, {}
+
+
+def case_part_stall():
+    packets = reused(case_backpressure, 1) + reused(case_workload, 2)[:4]
+    return packets, lambda: 0, {}
+
+
+# a pause inside the third packet holds rows while the bench resets the partition
+def case_part_reset():
+    packets = reused(case_reset, 1)
+    return packets, lambda: 0, {(3, 25): 400}
+
+
+PART_CASES = {
+    "part_encodings": case_part_encodings,
+    "part_packet_ends": case_part_packet_ends,
+    "part_config": case_part_config,
+    "part_runs": case_part_runs,
+    "part_long": case_part_long,
+    "part_hold": case_part_hold,
+    "part_fill": case_part_fill,
+    "part_stall": case_part_stall,
+    "part_reset": case_part_reset,
+}
+
+
 CASES = {
     "workload": case_workload,
     "encodings_unsigned": case_encodings_unsigned,
@@ -665,6 +883,18 @@ def main(names):
         size = sum(os.path.getsize(os.path.join(CASE_DIR, f"{name}.{suffix}.hex"))
                    for suffix in ("in", "out", "events", "len"))
         print(f"{name:20} {len(beats):6} {len(egress):6} {len(events):6} {values:7} {data_bytes:7} {size // 1024:6}")
+
+    for seed, name in enumerate(PART_CASES):
+        if names and name not in names:
+            continue
+        packets, gaps, pauses = PART_CASES[name]()
+        transfers = part_transfers(packets, random.Random(9500 + seed), gaps, pauses)
+        items = part_items(packets)
+        write_part_case(name, transfers, items)
+        values = sum(1 for item in items if item[0] == ITEM_VALUE)
+        data_bytes = sum(len(p.payload) for p in packets if not p.config)
+        size = sum(os.path.getsize(os.path.join(CASE_DIR, f"{name}.{suffix}.hex")) for suffix in ("in", "out", "len"))
+        print(f"{name:20} {len(transfers):6} {len(items):6} {len(packets):6} {values:7} {data_bytes:7} {size // 1024:6}")
 
 
 if __name__ == "__main__":

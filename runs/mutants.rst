@@ -39,6 +39,7 @@ Level        All modules    Control logic    Run
 ``rld_part`` 24 of 30       19 of 20         after the widened cases
 ``rld_top``  26 of 30       19 of 20         with the single-run bound
 ``rld_part`` 25 of 30       19 of 20         with the single-run bound
+``rld_part`` 26 of 30       19 of 20         with the partition's own bench
 ============ ============== ================ ================================
 
 The partition still misses the first bar by one. The five survivors were
@@ -77,6 +78,43 @@ point. A throughput bound tight enough to see 0.1% would not be a
 specification. The four others change no port in any cycle but are not proved
 so by sign-off, which gives up after about a minute, and stay counted as
 survivors. The miss stays listed in ``signoff/pending``.
+
+Partition bench
+---------------
+
+The ``st_busy`` survivor shows only at the partition's own ports, so the
+partition now has a second bench, ``tb/rld_part_tb.sv``, which takes the
+spine's place. It keeps the row, packet-queue and egress credits, returns
+egress credits after a random delay of up to 13 cycles (with stalls of 100 to
+600 cycles in two runs), and checks every item, credit and the ``st_busy``
+rule that the interface now states for the partition. Its nine runs take the
+per-stream content of the block's cases and add a hold case, a packet-queue
+fill and a reset case. Sign-off runs it as an ``[[extra_bench]]`` of
+``signoff/rld_part.toml``, and the nine runs take about 3 s together.
+
+In the hold run the partition keeps 40 beats of a 512-value run for 600
+cycles with nothing to decode. The mutant drops ``st_busy`` there, and it also
+raises ``st_busy`` a cycle late after the first transfer of any run, so every
+run of the new bench fails with it. Sign-off's run with both benches
+(``build/partbench/run``)::
+
+    all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+    14,all,caught,rld_part_tb.test=part_reset,"rtl/rld_part.sv:301: 'ingress_busy | rows_busy | queue_busy' stuck at 0, in the logic of st_busy"
+
+Four survivors are left: the write enable of reorder macro 3, the reset
+value of ``index_end`` and the lane's extract mask change no port in any
+cycle. The end-index bit moves only credit returns. With it the partition
+bench's encodings run returns its credits in other cycles and ends at cycle
+32,806 instead of 32,730, with every item and ``st_busy`` unchanged. The
+interface states no timing for ``in_credit`` or ``in_token_credit``, and a
+bound set to see a 0.2% delay would be set for that mutant alone.
+
+An extra bench does not count at a release. Sign-off notes
+``all: 83.3% by the design's own bench alone, which is what binds at a
+release``, so the release bar is still missed by one. The pending row
+``rld_part:mutants`` now has nothing failing under it, and sign-off fails the
+row until it is removed.
 
 Not checked: the long-run and short-run figures of the ``long_runs`` and
 ``short_runs`` runs still have no stated bound, and the single-run bound is
