@@ -105,3 +105,78 @@ section Budgets): ingress inputs 650 ps, scan ports 2.5 ns in shift mode,
 ``scan_in`` early -20 ps. In functional mode the ``scan_in`` setup check is
 false at both levels, because ``scan_en`` at 0 keeps every scan flop on its
 data input. Both levels were rebuilt with these constraints (runs 12 to 14).
+
+After the budgets
+-----------------
+
+Run 14 timed runs 12 and 13 flat, both levels rebuilt from a clean checkout
+with the new budgets, by ``make flat-timing``. Every mode and corner met, and
+every partition port stayed within its budget in all four placements:
+
+====== ====== ========== =========
+Mode   Corner Setup WNS  Hold WNS
+====== ====== ========== =========
+func   SS     +16.1 ps   +30.4 ps
+func   FF     +205.8 ps  +12.1 ps
+shift  SS     +7,367 ps  +30.4 ps
+shift  FF     +7,656 ps  +12.1 ps
+====== ====== ========== =========
+
+::
+
+  PORT TABLE 840 port rows in 2 modes, 4 placements
+  PORT TABLE least spare budget: 120.3 ps late, 17.7 ps early
+  FLAT PASS: met in every mode and corner, and every port within its budget in every placement
+
+The worst port of each interface, over the four placements and both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget, late and early (ps)
+     - Outside uses, late and early (ps)
+     - Least flat slack, setup and hold (ps)
+   * - ``in_data``
+     - 650, 0
+     - 529.7, 23.3
+     - 204.9, 58.4
+   * - ``in_valid``, ``in_last``, ``in_bytes``, ``in_config``
+     - 650, 0
+     - 336.9, 26.6
+     - 376.5, 62.2
+   * - ``in_credit``, ``in_token_credit``
+     - 566, 0
+     - 256.6, 46.1
+     - 425.6, 96.7
+   * - ``out_count``, ``out_data``, ``out_last``, ``out_error``, ``out_config``
+     - 566, 0
+     - 281.1, 32.2
+     - 399.1, 81.1
+   * - ``out_credit``
+     - 566, 0
+     - 188.9, 28.3
+     - 545.0, 70.3
+   * - ``st_busy``
+     - 566, 0
+     - 175.6, 30.5
+     - 499.7, 92.3
+   * - ``rst_n``
+     - 566, 0
+     - 128.4, 17.7
+     - 621.2, 56.7
+   * - ``scan_in`` (shift)
+     - 2,500, -20
+     - 2,176.2, -0.3
+     - 7,545.3, 50.2
+   * - ``scan_out`` (shift)
+     - 2,500, 0
+     - 2,326.7, 61.8
+     - 7,366.8, 106.5
+
+The top's tree of run 13 is balanced closer to the partitions: its registers
+sit at a mean of 313.7 ps at SS (partitions 330.5 to 330.8 ps) and 202.0 ps at
+FF (214.5 to 214.9 ps). The top's registers lie within 22.1 ps of their own
+mean and each partition's within 13.8 ps, against the check's 30 ps. Hold inside the partitions is 12.1 ps flat against 12.0 ps in the
+partition's own sign-off, so the 4 to 6 ps that flat timing can cost did not
+appear here.

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow from committed files. Slack is at the slow
-corner (SS, 0.63 V, 100 C) with ideal clocks before the clock tree, with scan
-flops, clock gates, 5% derates and the setup uncertainty in. Area is the
-placed standard-cell area with taps. The records beside this table give the
+Each row is one run of the flow from committed files. Setup slack is at the
+slow corner (SS, 0.63 V, 100 C) at the stage reached, with ideal clocks
+before the clock tree and extracted wires after routing, and with scan flops,
+clock gates, 5% derates and the uncertainties in. Sign-off rows give
+sign-off's own figures, over both modes and every corner. Area is the
+standard-cell area with taps, memories and partitions left out. The records beside this table give the
 cause and the fix of each run that decided something.
 
 .. list-table::
@@ -142,3 +144,47 @@ cause and the fix of each run that decided something.
      - 
      - 
      - Flat timing
+   * - 12
+     - rld_part
+     - sign-off, new budgets, from a clean checkout
+     - +24.0
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 33,349
+     - 5,016
+     - Full sign-off
+   * - 13
+     - rld_top
+     - sign-off, from a clean checkout
+     - +45.6
+     - 0
+     - +13.1 (FF)
+     - 0 after detailed routing
+     - 0
+     - 33,194
+     - 5,790
+     - Full sign-off
+   * - 14
+     - flat, runs 12 and 13
+     - flat timing, both modes, SS and FF, port table
+     - +16.1
+     - 0
+     - +12.1 (FF)
+     - 
+     - 
+     - 
+     - 
+     - Flat timing
+   * - 15
+     - rld_part
+     - sign-off of run 12's layout with the partition's own bench
+     - +24.0
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 33,349
+     - 5,016
+     - Full sign-off
