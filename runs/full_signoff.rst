@@ -133,3 +133,13 @@ other check, with levels open while the partition was open::
   PASS  crossings    3 of 3 items passed, 361 s
   OPEN  levels       0 of 1 items passed, 0 s
   SIGNOFF OPEN rld_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Run 16 then signed off the top on run 13's layout, the partition's verdict
+now PASS::
+
+  PASS  crossings    3 of 3 items passed, 201 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS rld_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Runs 15 and 16 recorded their figures in ``runs/signoff.csv`` for the record
+check of later runs.

@@ -188,3 +188,14 @@ cause and the fix of each run that decided something.
      - 33,349
      - 5,016
      - Full sign-off
+   * - 16
+     - rld_top
+     - sign-off of run 13's layout with the crossing listed
+     - +45.6
+     - 0
+     - +13.1 (FF)
+     - 0 after detailed routing
+     - 0
+     - 33,194
+     - 5,790
+     - Full sign-off

@@ -8,54 +8,68 @@ an 8 KB stream buffer, a run queue and a reorder buffer in nine SRAM macros. It
 is hardened once and placed four times around the spine of `rld_top`, the
 west pair as drawn and the east pair mirrored.
 
-**Status: not signed off.** Both levels are built from the committed
-scripts to routed databases and GDS. The partition `rld_part` passes every
-sign-off check that applies to it but one open item, the mutant score (24 of
-30 against 26, see [runs/mutants.rst](runs/mutants.rst)): its verdict is
-SIGNOFF OPEN. The top `rld_top` meets setup and hold on extracted wires in
-sign-off's slack check, alone with the partition's timing views, and has
-passed the other sign-off checks listed below; its full sign-off, flat timing
-across both levels and the sum of both levels' IR drop have not been run.
+**Status: SIGNOFF PASS at both levels.** Both levels were built from a
+clean checkout to routed databases and GDS (runs 12 and 13), and the
+sign-off command gave SIGNOFF PASS on `rld_part` and on `rld_top` on those
+layouts (runs 15 and 16). Flat timing across both levels meets setup and
+hold in both modes, with every partition port within its budget in all four
+placements (run 14), and the project's own checks and the sum of both
+levels' IR drop pass. The release bars (`--release`) were not run: at a
+release only the top's bench counts, which catches 25 of the partition's 30
+mutants against 26.
 
 ![rld_top routed](doc/images/rld_top_routed.png)
 
-The routed top (run 10): the four partitions at the corners, the east pair
+The routed top (run 13): the four partitions at the corners, the east pair
 mirrored, and the spine between them, where the ingress, the four returns and
 the top's logic run on M2 to M7 (M7 shown in pink). It is made by
 `make route-top` (`flow/image.tcl`); `make route-part` draws the routed
 partition in [doc/images](doc/images/rld_part_routed.png).
 
+## RTL freeze
+
+The RTL is frozen at commit 291dd1b, the last change to `rtl/` and
+`macros/`; the commit that adds this section declares the freeze. A later
+change to the RTL needs a reason from a report, a review item or a failing
+test, recorded in [runs/](runs/index.rst). The outline for the locked limits
+is the routed partition's core, 92.124 x 178.2 um (16,416 um2), and the top's
+die, 224.424 x 383.67 um (86,105 um2).
+
 ## Targets and results
 
-Run 9 is the partition built and signed off from a clean checkout of commit
-934d8f8, and run 10 both levels built from a clean checkout of f2674b0; runs
-5 and 6 are placements at 7bc78d9. Figures that rest on the
+Runs 12 and 13 are both levels built from a clean checkout of commit 827232c
+and signed off in full, run 14 is flat timing across them, and runs 15 and 16
+are sign-off again on the same layouts at commit 4209149, with the
+partition's own bench and the crossing entry added. Figures that rest on the
 SRAMs' typical-only Liberty views (power, IR drop, the macros' timing) are
 estimates.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +28.7 ps; `rld_top` +18.6 ps (sign-off, extracted, each level alone) | 9; 10 |
-| Hold at SS and FF | no negative slack | `rld_part` +7.1 ps at FF, +29.1 ps at SS; `rld_top` +14.7 ps at FF, +38.0 ps at SS (sign-off, each level alone) | 9; 10 |
-| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.76 ns, hold +7.1 ps; `rld_top` setup +7.46 ns, hold +14.7 ps | 9; 10 |
-| Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the workload run | bench, 9 |
-| Partition cells | about 26,000 | 27,857 synthesized with `N_LANES` = 3 (22,267 with 2) | 1, 2, 9 |
-| Top cells | about 15,000 | 21,352 synthesized, 42% over the estimate | 10 |
-| SLVT share | at most 35% | 13.0% partition, 10.5% top, placed | 5, 6 |
-| Partition utilization | 56% | 56.3% routed (cells and macros over a 92.1 x 178.2 um core) | 9 |
-| Channels | at most 10 um | 7.9 um widest | 9 |
-| Ingress pin to stream-buffer write | at most 5 cycles | 3 registers to the south pair's banks, 4 to the north pair's (write on the 4th and 5th edge) | own check, 5, 6 |
-| Lane request to SRAM address | one cycle | no register between any lane request flop and the bank pins | own check, 5 |
-| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | `rld_part` 0.42%; `rld_top` 0.75% VDD, 1.04% VSS fed over all its top straps, not the bump model (both estimates) | 9; 10 |
-| Port register skew | within 30 ps of the mean | `rld_part` 10.1 ps (sign-off); `rld_top` 12.4 ps at SS, 12.1 ps at FF (flow) | 9; 10 |
-| Scan | 8 chains a partition, 4 at the top | 8 chains of 708 flops, 4 of 2,321 and 2,322, all shifted end to end | own check, 5, 6 |
-| DRC and LVS | clean | clean at both levels (sign-off) | 9; 10 |
-| Flat timing and port budgets | every partition port within its budget in all four placements | not run | |
-| Four-state reset | no control output unknown after reset | none unknown, in the RTL and both placed netlists | own check, 5, 6 |
-| Sign-off | SIGNOFF PASS at both levels | `rld_part`: SIGNOFF OPEN, 26 checks pass, mutants open. `rld_top`: placement, electrical, slack, grid, macros, routing, parasitics, corners, power, lvs, ir, clocks, sdc, constrained, exceptions and drc pass on run 10, levels is open with the partition, and lock, design, bench, coverage, mutants and the early checks pass in CI; the rest has not run | 9, 10, CI |
+| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +24.0 ps; `rld_top` +45.6 ps with the partitions' views; flat +16.1 ps | 12; 13; 14 |
+| Hold at SS and FF | no negative slack | `rld_part` +12.0 ps at FF, +30.7 ps at SS; `rld_top` +13.1 ps at FF; flat +12.1 ps at FF, +30.4 ps at SS | 12; 13; 14 |
+| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.22 ns, hold +12.0 ps; flat setup +7.37 ns, hold +12.1 ps | 12; 14 |
+| Port budgets | every partition port within its budget in all four placements | 840 port rows in both modes, least spare 120.3 ps late and 17.7 ps early | 14 |
+| Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the workload run | bench, 12 |
+| Partition cells | about 26,000 | 27,857 synthesized with `N_LANES` = 3 (22,267 with 2), 33,349 routed | 1, 2, 12 |
+| Top cells | about 15,000 | 21,352 synthesized, 42% over the estimate, 33,194 routed | 13 |
+| SLVT share | at most 35% | 13.1% partition, 5.5% top, placed | own check, 12, 13 |
+| Partition utilization | 56% | 56.3% routed (cells and memories over the core) | own check, 12 |
+| Channels | at most 10 um | 7.9 um widest | own check, 12 |
+| Ingress pin to stream-buffer write | at most 5 cycles | 3 registers to the south pair's banks, 4 to the north pair's (write on the 4th and 5th edge) | own check, 12, 13 |
+| Lane request to SRAM address | one cycle | no register between any lane request flop and the bank pins | own check, 12 |
+| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | `rld_part` 0.42% VDD, 0.42% VSS; `rld_top` 1.05% VDD, 1.58% VSS at the bump model; sum 1.47% VDD, 2.00% VSS (estimates) | 12; 13; own check |
+| Clock skew and insertion | port registers within 30 ps of their mean | `rld_part` 12.5 ps (sign-off); `rld_top` 17.8 ps (sign-off); flat, every register within 22.1 ps of its level's mean, insertion 314 ps (top) and 331 ps (partitions) at SS | 12; 13; 14 |
+| Scan | 8 chains a partition, 4 at the top | 8 chains of 708 flops, 4 at the top, all 36 shifted end to end | own check, 12, 13 |
+| DRC and LVS | clean | clean at both levels (sign-off; DRC on a sample of windows, LVS traced without a device deck) | 12; 13 |
+| Four-state reset | no control output unknown after reset | none unknown, in the RTL and both placed netlists | own check, 12, 13 |
+| Coverage | 90% of lines and branches | `rld_part` 99.5% and 99.2%; `rld_top` 99.3% and 99.1% | 12; 13 |
+| Mutants | 26 of 30, 14 of 20 in control | `rld_part` 26 of 30 with its own bench (25 with the top's bench alone); `rld_top` 26 of 30 | 15; 13 |
+| Sign-off | SIGNOFF PASS at both levels | `rld_part` SIGNOFF PASS, 27 checks; `rld_top` SIGNOFF PASS, 29 checks | 15; 16 |
 
-The partition draws about 47.7 mW on the workload at the typical corner, of
-which 38.8 mW is the macros (an estimate). Runs and their records are in
+The partition draws 47.6 mW on the workload at the typical corner, of which
+38.8 mW is the memories, and the block 207.4 mW (estimates). The runs, their
+records and the full sign-off reports' excerpts are in
 [runs/](runs/index.rst).
 
 ## Layout of the repository
@@ -87,21 +101,24 @@ The test command is
 
     make ci
 
-which runs the reference model's tests, `signoff` on the function checks of
-both levels (lock, design, bench, coverage, mutants), the partition's flow through
-global placement with its checks, equivalence of that netlist with the RTL,
-the floorplan check and its failing-input test, and `signoff --early` on both
+which runs the reference model's tests and the failing-input tests of the
+flat timing and IR checks, `signoff` on the function checks of both levels
+(lock, design, bench, coverage, mutants), the partition's flow through global
+placement with its checks, equivalence of that netlist with the RTL, the
+floorplan check and its failing-input test, and `signoff --early` on both
 levels, the top's with the routed partition's views, for which CI also routes
-the partition. `.ci/run` runs it on a clean checkout in about 18 minutes.
-
-Hand-off views are not collected by a target yet: the GDS and netlist of each
-level and the partition's LEF and Liberty lie in `build/flow/` after
-`make signoff`, the SDC in `constraints/`, and no SPEF or top-level LEF is
-written.
+the partition. `.ci/run` runs it on a clean checkout in about 20 minutes.
 
 `make signoff` builds both levels to GDS from the sources (`make route-part`,
-`make abstract-part`, `make route-top`), runs `signoff` on each level and then
-the project's own checks (`make own-checks`: ingress bound, one-cycle lane
-request, scan shift through every chain, four-state reset, SLVT share). It
-runs outside CI and takes over an hour, most of it in the top's
-sign-off.
+`make abstract-part`, `make route-top`), runs `signoff` on each level, the
+project's own checks (`make own-checks`: routed utilization and floorplan,
+ingress bound, one-cycle lane request, scan shift through every chain,
+four-state reset, SLVT share), the sum of both levels' IR drop
+(`scripts/ir_sum.py`), and `make handoff`, which collects the hand-off views
+and runs flat timing with its port table (`make flat-timing`). The views are
+listed in the Leland-RLD integration notes, section Hand-off views. It runs
+outside CI and takes about an hour and a half, most of it in the two
+sign-off runs.
+
+Not run: the sign-off command's release bars (`--release`), which count only
+the top's bench and so hold the partition at 25 of 30 mutants.
