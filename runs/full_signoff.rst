@@ -143,3 +143,27 @@ now PASS::
 
 Runs 15 and 16 recorded their figures in ``runs/signoff.csv`` for the record
 check of later runs.
+
+One command (run 17)
+--------------------
+
+Run 17 is ``make signoff`` on a clean checkout of commit c5a088c, from
+synthesis to the hand-off views, at four threads. Both levels' routed DEFs
+are identical to those of runs 12 and 13, every sign-off figure lies within
+the record of runs 15 and 16, and every script passed::
+
+  SIGNOFF PASS rld_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS rld_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  ingress bound met: every ingress bit reaches the banks' write pins of each partition through at most 4 registers
+  one-cycle lane request met: every lane request flop drives the bank address and enable pins with no register between
+  scan shift passed: every chain of rld_top returned its pattern after its length
+  four-state reset check passed: no control output of rld_top is unknown after reset
+  build/flow/rld_part/6_final.def: floorplan checks pass
+  IR SUM VDD: 0.422 (rld_part) + 1.047 (rld_top) = 1.469 % of the supply, at most 3: pass
+  IR SUM VSS: 0.419 (rld_part) + 1.582 (rld_top) = 2.001 % of the supply, at most 3: pass
+  PORT TABLE 840 port rows in 2 modes, 4 placements
+  PORT TABLE least spare budget: 120.3 ps late, 17.7 ps early
+  FLAT PASS: met in every mode and corner, and every port within its budget in every placement
+
+The whole run took 79 minutes. The release bars (``--release``) were not
+run.

@@ -199,3 +199,14 @@ cause and the fix of each run that decided something.
      - 33,194
      - 5,790
      - Full sign-off
+   * - 17
+     - both levels
+     - ``make signoff`` from a clean checkout of c5a088c
+     - +24.0 / +45.6
+     - 0
+     - +12.0 / +13.1 (FF)
+     - 0 after detailed routing
+     - 0
+     - 33,349 / 33,194
+     - 5,016 / 5,790
+     - Full sign-off

@@ -14,7 +14,8 @@ sign-off command gave SIGNOFF PASS on `rld_part` and on `rld_top` on those
 layouts (runs 15 and 16). Flat timing across both levels meets setup and
 hold in both modes, with every partition port within its budget in all four
 placements (run 14), and the project's own checks and the sum of both
-levels' IR drop pass. The release bars (`--release`) were not run: at a
+levels' IR drop pass. `make signoff` on a clean checkout of commit c5a088c
+repeated all of it in one run (run 17), with identical layouts. The release bars (`--release`) were not run: at a
 release only the top's bench counts, which catches 25 of the partition's 30
 mutants against 26.
 
@@ -65,7 +66,7 @@ estimates.
 | Four-state reset | no control output unknown after reset | none unknown, in the RTL and both placed netlists | own check, 12, 13 |
 | Coverage | 90% of lines and branches | `rld_part` 99.5% and 99.2%; `rld_top` 99.3% and 99.1% | 12; 13 |
 | Mutants | 26 of 30, 14 of 20 in control | `rld_part` 26 of 30 with its own bench (25 with the top's bench alone); `rld_top` 26 of 30 | 15; 13 |
-| Sign-off | SIGNOFF PASS at both levels | `rld_part` SIGNOFF PASS, 27 checks; `rld_top` SIGNOFF PASS, 29 checks | 15; 16 |
+| Sign-off | SIGNOFF PASS at both levels | `rld_part` SIGNOFF PASS, 28 checks; `rld_top` SIGNOFF PASS, 30 checks, with the record check | 15; 16; 17 |
 
 The partition draws 47.6 mW on the workload at the typical corner, of which
 38.8 mW is the memories, and the block 207.4 mW (estimates). The runs, their
@@ -117,8 +118,8 @@ four-state reset, SLVT share), the sum of both levels' IR drop
 (`scripts/ir_sum.py`), and `make handoff`, which collects the hand-off views
 and runs flat timing with its port table (`make flat-timing`). The views are
 listed in the Leland-RLD integration notes, section Hand-off views. It runs
-outside CI and takes about an hour and a half, most of it in the two
-sign-off runs.
+outside CI and took 79 minutes in run 17, most of it in the two sign-off
+runs.
 
 Not run: the sign-off command's release bars (`--release`), which count only
 the top's bench and so hold the partition at 25 of 30 mutants.
