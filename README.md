@@ -66,6 +66,7 @@ estimates.
 | Four-state reset | no control output unknown after reset | none unknown, in the RTL and both placed netlists | own check, 12, 13 |
 | Coverage | 90% of lines and branches | `rld_part` 99.5% and 99.2%; `rld_top` 99.3% and 99.1% | 12; 13 |
 | Mutants | 26 of 30, 14 of 20 in control | `rld_part` 26 of 30 with its own bench (25 with the top's bench alone); `rld_top` 26 of 30 | 15; 13 |
+| Outline (goal) | `rld_part` die at most 16,420 um2; `rld_top` at most 86,110 um2 | 16,416.5 um2 (92.124 x 178.2 um); 86,104.8 um2 (224.424 x 383.67 um) | 12; 13 |
 | Sign-off | SIGNOFF PASS at both levels | `rld_part` SIGNOFF PASS, 28 checks; `rld_top` SIGNOFF PASS, 30 checks, with the record check | 15; 16; 17 |
 
 The partition draws 47.6 mW on the workload at the typical corner, of which
