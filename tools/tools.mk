@@ -4,13 +4,16 @@ THREADS = 4
 synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_SOURCES="$(4)" SYNTH_BLACKBOXES="$(5)" \
   THREADS=$(THREADS) gatesyn tools/synth.tcl > $(2).log 2>&1 || { tail -20 $(2).log; false; }
 
+# the layout tool's own commands, which the flow reaches through procedures of its own names
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 # one layout step: $(call layout,block,input,script,output)
-layout = BLOCK=$(1) STAGE_INPUT=$(2) STAGE_SCRIPT=$(3) STAGE_OUTPUT=$(4) THREADS=$(THREADS) \
+layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) BLOCK=$(1) STAGE_INPUT=$(2) STAGE_SCRIPT=$(3) STAGE_OUTPUT=$(4) THREADS=$(THREADS) \
   laypnr -exit flow/stage.tcl > $(4).log 2>&1 || { tail -20 $(4).log; false; }
 
 # a script on a saved layout, in the block's setup: $(call layout_script,block,input,script,log) with more settings
 # in the environment
-layout_script = BLOCK=$(1) STAGE_INPUT=$(2) THREADS=$(THREADS) \
+layout_script = LAYOUT_HOOKS=$(LAYOUT_HOOKS) BLOCK=$(1) STAGE_INPUT=$(2) THREADS=$(THREADS) \
   laypnr -exit $(3) > $(4) 2>&1 || { tail -20 $(4); false; }
 
 # pictures come from OpenROAD's own renderer, from the DEF
@@ -29,7 +32,7 @@ equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
   status=$$?; tail -5 $(2)/eqcheck.log; test $$status -eq 0
 
 # the layout tool on its own, for scripts that set their environment themselves
-layout_command = env THREADS=$(THREADS) laypnr -exit
+layout_command = env LAYOUT_HOOKS=$(LAYOUT_HOOKS) THREADS=$(THREADS) laypnr -exit
 
 # four-state simulation of a file list with cell timing off, in the current folder:
 # $(SIMULATOR) TOP FILELIST [PLUSARG...]
