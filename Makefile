@@ -9,7 +9,7 @@ T = $(BUILD)/rld_top
 KIT_LIBS := $(shell printf '%s\n' 'source flow/kit.tcl' 'puts [concat [corner_libs SS] $$macro_libs]' | tclsh)
 KIT_LEFS := $(shell printf '%s\n' 'source flow/kit.tcl' 'puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
 export PARTITION_VIEWS = $(P)/abstract
-FLOW_FILES = flow/kit.tcl flow/setup.tcl flow/stage.tcl flow/lib.tcl
+FLOW_FILES = flow/kit.tcl flow/setup.tcl flow/stage.tcl flow/lib.tcl $(LAYOUT_HOOKS)
 
 # the top is laid out around the partition's abstract and timed with its Liberty
 STAGE_EXTRA_rld_top = $(P)/abstract/rld_part.lef $(P)/abstract/rld_part_SS.lib
@@ -127,8 +127,13 @@ test-ci-checks: $(P)/3_2_stitch.odb
 # global placement with its checks, equivalence of that netlist with the RTL, and the early constraint checks
 SIGNOFF = signoff run -j 8
 CHECKS = build/signoff
+# The function checks need only the sources and run beside the flow, three jobs at a time: the flow's four threads,
+# the sign-off command's eight and a short job fit the machine's cores.
+CI_JOBS = 3
+CI_STEPS = ci-model ci-function ci-flow test-ci-checks equivalence-part check-floorplan test-check-floorplan ci-early
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow test-ci-checks equivalence-part check-floorplan test-check-floorplan ci-early
+ci:
+	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target $(CI_STEPS)
 
 ci-model:
 	python3 tests/test_model.py
@@ -144,19 +149,24 @@ ci-early: $(P)/3_2_stitch.odb $(T)/synth/netlist.v abstract-part
 	$(SIGNOFF) signoff/rld_part.toml --early $(P)/3_2_stitch.def --out $(CHECKS)/rld_part.early
 	$(SIGNOFF) signoff/rld_top.toml --early $(T)/synth/netlist.v --out $(CHECKS)/rld_top.early
 
-# clock tree, routing, fill and the GDS of the partition, each stage timed at the slow and fast corners together:
-# $(call routed_stage_rules,block,stage,input,script)
+# clock tree, routing, ECO, fill and the GDS of the partition, each stage timed at the slow and fast corners
+# together: $(call routed_stage_rules,block,stage,input,script,more inputs)
 define routed_stage_rules
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call layout,$(1),$(3),$(4),$(BUILD)/$(1)/$(2))
+	grep -h '^STAGE\|^ECO' $(BUILD)/$(1)/$(2).log || true
 $(BUILD)/$(1)/$(2).stamp: $(3) $(STAGE_EXTRA_$(1)) FORCE
-	@$(stamp) $$@ $(3) $(4) $(FLOW_FILES) flow/corners.tcl flow/$(1)/setup.tcl constraints/$(1).sdc $(STAGE_EXTRA_$(1))
+	@$(stamp) $$@ $(3) $(4) $(5) $(FLOW_FILES) flow/corners.tcl flow/$(1)/setup.tcl constraints/$(1).sdc \
+	  $(STAGE_EXTRA_$(1))
 endef
 
+# the ECO stage repairs on the routed database what routing left, and routes and extracts again; a build that leaves
+# nothing to repair passes the database on unchanged
 $(eval $(call routed_stage_rules,rld_part,4_1_cts,$(P)/3_4_detail.odb,flow/rld_part/cts.tcl))
 $(eval $(call routed_stage_rules,rld_part,5_1_global_route,$(P)/4_1_cts.odb,flow/global_route.tcl))
 $(eval $(call routed_stage_rules,rld_part,5_2_route,$(P)/5_1_global_route.odb,flow/detail_route.tcl))
-$(eval $(call routed_stage_rules,rld_part,6_final,$(P)/5_2_route.odb,flow/final.tcl))
+$(eval $(call routed_stage_rules,rld_part,5_3_eco,$(P)/5_2_route.odb,flow/rld_part/eco.tcl,flow/eco.tcl))
+$(eval $(call routed_stage_rules,rld_part,6_final,$(P)/5_3_eco.odb,flow/final.tcl))
 
 .PHONY: route-part
 route-part: $(P)/6_report.txt $(P)/6_final.gds $(P)/routed.png

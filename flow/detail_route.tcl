@@ -9,10 +9,10 @@ detailed_route -output_drc $output.drc.rpt -droute_time_limit 2400
 # the margin of 10 ps covers the 4 ps by which sign-off read less than this flow, and flat timing, which reads a
 # block's hold some 5 ps worse again
 with_memory_hold_margin {
-  repair_routed_timing -hold_margin 10 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  repair_on_routes 10 [list -ext_model_file $platform/rcx_patterns.rules]
 }
 
 # the router cures antennas itself; the kit's technology LEF states no antenna rules, so this count stays at zero
 # until it does
 puts "antenna violations: [check_antennas -report_file $output.antenna.rpt]"
-puts "wiring faults: [check_wiring]"
+puts "wiring faults: [wiring_faults]"

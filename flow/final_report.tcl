@@ -15,3 +15,15 @@ foreach scene {SS FF} {
 report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -scenes FF -fields {slew cap fanout} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# sign-off holds scan_en by case analysis in both modes, so its paths are judged here, in the flow's own mode with
+# its multicycle of ten periods
+foreach {side check scene} {max setup SS min hold FF} {
+  set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $side -scenes $scene] 0]
+  set line [format "scan_en %s slack at %s: %.1f ps to %s" $check $scene [sta::time_sta_ui [$path slack]] \
+    [get_full_name [$path pin]]]
+  puts $line
+  set out [open $report a]
+  puts $out $line
+  close $out
+}

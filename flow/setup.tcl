@@ -1,5 +1,6 @@
 source flow/kit.tcl
 source flow/lib.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 
 set corner SS

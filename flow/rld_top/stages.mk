@@ -1,4 +1,4 @@
-# clock tree, routing, fill and GDS of the top, each stage timed at the slow and fast corners against the partition's
+# clock tree, routing, ECO, fill and GDS of the top, each stage timed at the slow and fast corners against the partition's
 # views: $(call top_stage_rules,stage,input,script)
 TOP_VIEWS = $(addprefix $(PARTITION_VIEWS)/,rld_part.lef rld_part_SS.lib rld_part_FF.lib)
 TOP_ROUTE_FILES = $(FLOW_FILES) flow/corners.tcl flow/rld_top/setup.tcl flow/rld_top/port_clock.tcl constraints/rld_top.sdc
@@ -6,15 +6,16 @@ TOP_ROUTE_FILES = $(FLOW_FILES) flow/corners.tcl flow/rld_top/setup.tcl flow/rld
 define top_stage_rules
 $(T)/$(1).odb: $(T)/$(1).stamp
 	$$(call layout,rld_top,$(2),$(3),$(T)/$(1))
-	grep -h '^STAGE\|^PORT CLOCK' $(T)/$(1).log || true
+	grep -h '^STAGE\|^ECO\|^PORT CLOCK' $(T)/$(1).log || true
 $(T)/$(1).stamp: $(2) $(TOP_VIEWS) FORCE
-	@$(stamp) $$@ $(2) $(3) $(TOP_ROUTE_FILES) $(TOP_VIEWS)
+	@$(stamp) $$@ $(2) $(3) $(4) $(TOP_ROUTE_FILES) $(TOP_VIEWS)
 endef
 
 $(eval $(call top_stage_rules,4_1_cts,$(T)/3_4_detail.odb,flow/rld_top/cts.tcl))
 $(eval $(call top_stage_rules,5_1_global_route,$(T)/4_1_cts.odb,flow/rld_top/global_route.tcl))
 $(eval $(call top_stage_rules,5_2_route,$(T)/5_1_global_route.odb,flow/detail_route.tcl))
-$(eval $(call top_stage_rules,6_final,$(T)/5_2_route.odb,flow/final.tcl))
+$(eval $(call top_stage_rules,5_3_eco,$(T)/5_2_route.odb,flow/rld_top/eco.tcl,flow/eco.tcl))
+$(eval $(call top_stage_rules,6_final,$(T)/5_3_eco.odb,flow/final.tcl))
 
 .PHONY: route-top
 route-top: $(T)/6_report.txt $(T)/6_final.gds $(T)/routed.png

@@ -1,0 +1,9 @@
+# the repair aims at the constraints alone: the routed flow already kept 10 ps of hold in hand
+set eco_setup_margin 0
+set eco_hold_margin 0
+
+source flow/eco.tcl
+
+# the port registers must stay balanced after any repair
+source flow/rld_top/port_clock.tcl
+check_port_skew [report_port_clock eco]
