@@ -64,6 +64,14 @@ egress                      380              470              as func
 In functional mode ``scan_out`` carries no result, so only its hold is timed.
 Shift runs at 10 ns.
 
+``scan_en`` is static within a shift or capture phase and changes only
+between them. A change may follow a rising edge of ``clk`` by up to the input
+budget, and must then be stable for ten functional periods (9.43 ns) before
+the next rising edge of ``clk``. The edge before the change still takes the
+old value. At the 10 ns shift period a change one cycle ahead of its first
+edge meets the rule. An at-speed capture therefore holds ``clk`` for ten
+functional periods after each change of ``scan_en``.
+
 Ingress
 -------
 
@@ -282,6 +290,17 @@ An item with ``out_count`` 0 and ``out_last`` set ends a packet whose values
 have already been sent. A configuration item has ``out_count`` 0 and
 ``out_last`` low. Because ``out_credit`` is registered, a credit returned in
 one cycle can be spent on an item presented two cycles later at the earliest.
+
+Throughput
+~~~~~~~~~~
+
+The single-run bound of the block holds at the partition's ports too. A data
+packet that holds a single direct run of up to 512 values leaves the partition
+at 0.95 values a cycle or more, counted as its values over the cycles from its
+first item with values to its last item inclusive, when the partition holds no
+other work, no data beat arrives until its last item has been presented, and
+the spine returns each egress credit in the cycle after the item that it
+frees is presented.
 
 Busy
 ~~~~

@@ -333,6 +333,47 @@ levels and only its hold check stays. The equivalence of each level's layout
 netlist with the RTL, run with ``scan_en`` at 0, shows that ``scan_in``
 reaches nothing there.
 
+Timing exceptions
+-----------------
+
+Both sign-off modes hold ``scan_en`` by case analysis, at 0 in ``func`` and
+at 1 in ``shift``. The layout flow runs a third mode of its own, with
+``scan_en`` free, so that the shift paths are repaired too. Beyond that the
+constraints hold the exceptions below and no others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Level and mode
+     - Reason
+     - Proof or assertion
+   * - setup false from ``scan_in``
+     - both levels, ``func``
+     - with ``scan_en`` at 0 every scan flop takes its data input, so
+       ``scan_in`` reaches no register; its hold check stays
+     - sign-off's equivalence of each level's layout netlist with the RTL,
+       with ``scan_en`` at 0, in which ``scan_in`` reaches nothing; the top's
+       crossing entry for ``scan_in`` into the partitions rests on the same
+       proof
+   * - setup false to ``scan_out``
+     - top, ``func`` and the flow's mode
+     - outside shift ``scan_out`` carries no result and nothing outside
+       samples it (Leland-RLD interface, Port timing)
+     - ``shift`` times it with its full budget, and the shift simulation of
+       every chain samples it only with ``scan_en`` at 1
+   * - multicycle of 10 periods on ``scan_en``, hold on the launching edge
+     - both levels, the flow's mode only
+     - ``scan_en`` changes only between shift and capture, and must then
+       settle for ten functional periods before the next clock edge
+       (Leland-RLD interface, Port timing)
+     - the shift simulation drives ``scan_en`` by that rule, with a change
+       halfway through the shift, and asserts it at every rising edge
+
+The worst ``scan_en`` paths in the flow's mode, on the routed layouts of run
+18, have 7,688 ps of setup slack at SS in the partition and 7,071 ps at the
+top, and 35.5 ps and 38.3 ps of hold slack at FF.
+
 Sizes and margins
 -----------------
 

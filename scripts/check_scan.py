@@ -13,6 +13,9 @@ import gate_netlist
 
 SCAN_FLOP = re.compile(r"^SDF")
 
+# ten functional clock periods, which the interface asks between a change of scan_en and the next rising edge
+SCAN_EN_SETTLE_NS = 9.43
+
 
 class Tracer:
     def __init__(self, module, directions, block=None, block_chains=None):
@@ -89,6 +92,8 @@ def testbench(module, chains, cycles, pattern_path):
              "  logic clk = 1'b0;",
              f"  logic [{chains - 1}:0] pattern [{cycles}];",
              f"  logic [{chains - 1}:0] scan_in = '0;",
+             "  logic scan_en = 1'b0;",
+             "  realtime scan_en_changed = 0.0;",
              f"  wire [{chains - 1}:0] scan_out;", ""]
     connections = []
     for name in module.port_order:
@@ -96,7 +101,7 @@ def testbench(module, chains, cycles, pattern_path):
         if name == "clk":
             connections.append(".clk(clk)")
         elif name == "scan_en":
-            connections.append(".scan_en(1'b1)")
+            connections.append(".scan_en(scan_en)")
         elif name in ("scan_in", "scan_out"):
             connections.append(f".{name}({name})")
         elif direction == "input":
@@ -107,10 +112,24 @@ def testbench(module, chains, cycles, pattern_path):
     lines.append(",\n".join("    " + text for text in connections))
     lines.append("  );")
     lines += ["",
-              "  // scan_out is sampled before each rising edge, and scan_in changes with it",
+              "  // scan_en rule: no rising edge of clk within ten functional periods after a change",
+              "  always @(scan_en) scan_en_changed = $realtime;",
+              "  always @(posedge clk) begin",
+              "    if (!scan_en) $error(\"shift edge at %0t with scan_en low\", $realtime);",
+              f"    if ($realtime - scan_en_changed < {SCAN_EN_SETTLE_NS}) "
+              "$error(\"edge at %0t only %0t ns after scan_en changed\", $realtime, $realtime - scan_en_changed);",
+              "  end",
+              "",
+              "  // scan_out is sampled before each rising edge, and scan_in changes with it. Halfway, scan_en falls",
+              "  // and rises again with the clock held, and the chains must keep their contents",
               "  initial begin",
               f"    $readmemb(\"{pattern_path}\", pattern);",
+              "    #1 scan_en = 1'b1;",
               f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
+              f"      if (cycle == {cycles // 2}) begin",
+              "        scan_en = 1'b0;",
+              "        #20 scan_en = 1'b1;",
+              "      end",
               "      #5;",
               "      $display(\"SHIFT %0d %b\", cycle, scan_out);",
               "      scan_in = pattern[cycle];",
@@ -227,7 +246,7 @@ def main():
             done = True
     if status != 0 or not done or len(samples) != cycles:
         tail = "".join(open(log_path).readlines()[-15:])
-        sys.exit(f"{tail}\nshift simulation did not run to its end (exit {status}, {len(samples)} of {cycles} "
+        sys.exit(f"{tail}\nshift simulation failed or did not run to its end (exit {status}, {len(samples)} of {cycles} "
                  f"cycles); see {log_path}")
 
     print(f"{'chain':>5} {'through':>10} {'flops':>6} {'inverts':>7} {'first known':>11} {'compared':>8} {'errors':>6} "
