@@ -8,8 +8,8 @@ HANDOFF_PART = $(addprefix $(H)/rld_part/rld_part,.gds .lef _SS.lib _TT.lib _FF.
   $(addsuffix .sdc,$(addprefix _,$(MODES))))
 HANDOFF_TOP = $(addprefix $(H)/rld_top/rld_top,.gds .v .spef $(addsuffix .sdc,$(addprefix _,$(MODES))))
 
-.PHONY: handoff flat-timing
-handoff: $(HANDOFF_PART) $(HANDOFF_TOP) flat-timing
+.PHONY: handoff flat-timing handoff-readback
+handoff: $(HANDOFF_PART) $(HANDOFF_TOP) flat-timing handoff-readback
 	cp $(FLAT)/budgets.csv $(FLAT)/port_table.csv $(H)/rld_part/
 	ls -l $(H)/rld_part $(H)/rld_top
 
@@ -78,3 +78,19 @@ flat-timing: $(addprefix $(FLAT)/,$(addsuffix .txt,$(FLAT_SESSIONS))) \
 	  --flat $(addprefix $(FLAT)/,$(addsuffix .csv,$(FLAT_SESSIONS))) \
 	  --reports $(addprefix $(FLAT)/,$(addsuffix .txt,$(FLAT_SESSIONS))) \
 	  --table $(FLAT)/port_table.csv --budgets $(FLAT)/budgets.csv
+
+# each delivered view read back by what uses it: the abstract and each corner's timing view with the top's netlist,
+# wires and constraints, as the top's flow reads them, and both GDS files; flat timing reads the netlists and SPEF
+READBACK_CORNERS = SS TT FF
+handoff-readback: $(addprefix $(H)/readback_,$(addsuffix .txt,$(READBACK_CORNERS))) $(H)/readback_gds.txt
+	cat $^
+$(H)/readback_%.txt: $(H)/readback.stamp
+	READBACK_VIEWS=$(H) READBACK_CORNER=$* SIGNOFF_MODE=func READBACK_REPORT=$@ \
+	  $(layout_command) flow/handoff_readback.tcl > $(H)/readback_$*.log 2>&1 || { tail -20 $(H)/readback_$*.log; false; }
+$(H)/readback.stamp: $(HANDOFF_PART) $(HANDOFF_TOP) FORCE
+	@$(stamp) $@ $(HANDOFF_PART) $(HANDOFF_TOP) flow/handoff_readback.tcl flow/gds_readback.py flow/kit.tcl \
+	  flow/lib.tcl
+$(H)/readback_gds.txt: $(H)/readback.stamp
+	$(KLAYOUT_PYTHON) flow/gds_readback.py --top $(H)/rld_top/rld_top.gds --block $(H)/rld_part/rld_part.gds > $@.log 2>&1 || \
+	  { tail -5 $@.log; false; }
+	mv $@.log $@
