@@ -36,38 +36,27 @@
     "sync": true
   },
   "bench": {
-    "top": "rld_tb",
+    "top": "rld_part_tb",
     "files": [
-      "rtl/rld_reset_pipe.sv",
-      "rtl/rld_ingress_steer.sv",
-      "rtl/rld_credit_counter.sv",
-      "rtl/rld_egress_link.sv",
-      "rtl/rld_egress_fifo.sv",
-      "rtl/rld_packer.sv",
-      "rtl/rld_egress_arbiter.sv",
-      "rtl/rld_status.sv",
-      "rtl/rld_top.sv",
-      "tb/rld_tb.sv"
+      "tb/rld_part_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload",
-      "+test=encodings_unsigned",
-      "+test=encodings_signed",
-      "+test=long_runs",
-      "+test=short_runs",
-      "+test=delta_varints",
-      "+test=backpressure",
-      "+test=fill",
-      "+test=config",
-      "+test=packet_ends",
-      "+test=window",
-      "+test=reset"
+      "+test=part_encodings",
+      "+test=part_packet_ends",
+      "+test=part_config",
+      "+test=part_runs",
+      "+test=part_long",
+      "+test=part_hold",
+      "+test=part_fill",
+      "+test=part_stall",
+      "+test=part_reset",
+      "+test=part_single",
+      "+test=part_workload"
     ]
   },
   "spec": "doc/plan.rst",

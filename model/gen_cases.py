@@ -836,6 +836,23 @@ def case_part_reset():
     return packets, lambda: 0, {(3, 25): 400}
 
 
+# one direct run a packet, each decoded on an idle partition. the bench holds
+# every packet until the one before it has left, and times each packet.
+def case_part_single():
+    rng = random.Random(816)
+    packets = [m.config_packet(0)]
+    for width in (64, 64, 64, 56, 40, 24, 7, 1):
+        packets.append(m.data_packet([make_direct(rng, 512, width, False)], False))
+    packets.append(m.config_packet(m.CFG_SIGNED))
+    for width in (64, 64, 32, 13):
+        packets.append(m.data_packet([make_direct(rng, 512, width, True)], True))
+    return packets, lambda: 0, {}
+
+
+def case_part_workload():
+    return reused(case_workload, 0), lambda: 0, {}
+
+
 PART_CASES = {
     "part_encodings": case_part_encodings,
     "part_packet_ends": case_part_packet_ends,
@@ -846,6 +863,8 @@ PART_CASES = {
     "part_fill": case_part_fill,
     "part_stall": case_part_stall,
     "part_reset": case_part_reset,
+    "part_single": case_part_single,
+    "part_workload": case_part_workload,
 }
 
 

@@ -57,41 +57,4 @@ stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched by the layout flow"
 
 [power]
-workload = "test=workload"
-
-[[extra_bench]]
-top = "rld_part_tb"
-files = [
-  "rtl/rld_pkg.sv",
-  "rtl/rld_clock_gate.sv",
-  "rtl/rld_sram_256x64.sv",
-  "rtl/rld_regfile_64x64.sv",
-  "rtl/rld_regfile_128x64.sv",
-  "rtl/rld_ingress.sv",
-  "rtl/rld_packet_queue.sv",
-  "rtl/rld_skim_window.sv",
-  "rtl/rld_skim_size.sv",
-  "rtl/rld_skim.sv",
-  "rtl/rld_dispatch.sv",
-  "rtl/rld_lane_queue.sv",
-  "rtl/rld_lane_funnel.sv",
-  "rtl/rld_lane_compute.sv",
-  "rtl/rld_lane.sv",
-  "rtl/rld_age_order.sv",
-  "rtl/rld_bank_xbar.sv",
-  "rtl/rld_row_free.sv",
-  "rtl/rld_reorder.sv",
-  "rtl/rld_part.sv",
-  "tb/rld_part_tb.sv",
-]
-plusargs = [
-  "+test=part_encodings",
-  "+test=part_packet_ends",
-  "+test=part_config",
-  "+test=part_runs",
-  "+test=part_long",
-  "+test=part_hold",
-  "+test=part_fill",
-  "+test=part_stall",
-  "+test=part_reset",
-]
+workload = "test=part_workload"
