@@ -203,14 +203,19 @@ include scripts/checks.mk
 include flow/rld_top/stages.mk
 include flow/handoff.mk
 
-# the whole sign-off from the sources: both levels to GDS, the sign-off command at each level, then the project's
-# own checks; the partition runs first, since the top's levels check reads its verdict
-.PHONY: signoff
+# the whole sign-off from the sources: both levels to GDS, the project's own checks, the hand-off views with flat
+# timing, then the sign-off command at each level and the sum of both levels' IR drop. The partition is signed off
+# first, since the top's levels check reads its verdict. `make release` runs the same under the release bars.
+SIGNOFF_BARS =
+.PHONY: signoff release
 signoff: route-part abstract-part route-top
 	status=0; \
-	signoff run -j 8 signoff/rld_part.toml || status=1; \
-	signoff run -j 8 signoff/rld_top.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
-	scripts/ir_sum.py build/signoff/rld_part/report.json build/signoff/rld_top/report.json || status=1; \
 	$(MAKE) handoff || status=1; \
+	signoff run -j 8 $(SIGNOFF_BARS) signoff/rld_part.toml || status=1; \
+	signoff run -j 8 $(SIGNOFF_BARS) signoff/rld_top.toml || status=1; \
+	scripts/ir_sum.py build/signoff/rld_part/report.json build/signoff/rld_top/report.json || status=1; \
 	exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_BARS=--release
