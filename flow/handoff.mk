@@ -81,12 +81,15 @@ flat-timing: $(addprefix $(FLAT)/,$(addsuffix .txt,$(FLAT_SESSIONS))) \
 
 # each delivered view read back by what uses it: the abstract and each corner's timing view with the top's netlist,
 # wires and constraints, as the top's flow reads them, and both GDS files; flat timing reads the netlists and SPEF
-READBACK_CORNERS = SS TT FF
-handoff-readback: $(addprefix $(H)/readback_,$(addsuffix .txt,$(READBACK_CORNERS))) $(H)/readback_gds.txt
+READBACK_SESSIONS = rld_top_func_SS rld_top_func_TT rld_top_func_FF rld_part_func_SS rld_part_func_FF \
+  rld_part_shift_SS rld_part_shift_FF
+handoff-readback: $(addprefix $(H)/readback_,$(addsuffix .txt,$(READBACK_SESSIONS))) $(H)/readback_gds.txt
 	cat $^
 $(H)/readback_%.txt: $(H)/readback.stamp
-	READBACK_VIEWS=$(H) READBACK_CORNER=$* SIGNOFF_MODE=func READBACK_REPORT=$@ \
-	  $(layout_command) flow/handoff_readback.tcl > $(H)/readback_$*.log 2>&1 || { tail -20 $(H)/readback_$*.log; false; }
+	READBACK_VIEWS=$(H) READBACK_LEVEL=$(word 1,$(subst _func, ,$(subst _shift, ,$*))) \
+	  SIGNOFF_MODE=$(if $(findstring _shift_,$*),shift,func) READBACK_CORNER=$(lastword $(subst _, ,$*)) \
+	  READBACK_REPORT=$@ $(layout_command) flow/handoff_readback.tcl > $(H)/readback_$*.log 2>&1 || \
+	  { tail -20 $(H)/readback_$*.log; false; }
 $(H)/readback.stamp: $(HANDOFF_PART) $(HANDOFF_TOP) FORCE
 	@$(stamp) $@ $(HANDOFF_PART) $(HANDOFF_TOP) flow/handoff_readback.tcl flow/gds_readback.py flow/kit.tcl \
 	  flow/lib.tcl
