@@ -1,18 +1,17 @@
 Leland-RLD integration notes
 ============================
 
-This document is for the chip team that places ``rld_top``. The ports and
-their behaviour are specified in the Leland-RLD interface document, and the
-design behind them in the Leland-RLD plan.
+``rld_top`` decodes four ORC integer RLE v2 streams in ASAP7 at 1.06 GHz
+(943 ps) on a die of 224.424 x 383.67 um. Four instances of the partition
+``rld_part`` are placed at the corners around a spine of 40 um, the east pair
+mirrored. Compressed streams enter at the south edge and decoded values leave
+at the north edge. The ports and their behaviour are specified in the
+Leland-RLD interface, and the design behind them in the Leland-RLD plan.
 
-Clock and reset
----------------
-
-``clk`` is the only clock, 943 ps in functional mode and 10 ns in scan shift,
-and enters at the south edge on the spine. The block has no asynchronous
-input and no clock-domain crossing. ``rst_n`` is synchronous and active low,
-timed as an input with 380 ps of input delay. A reset of one cycle is enough,
-and ``s_axis_tready`` rises four edges after ``rst_n`` is sampled high.
+Both levels are signed off (runs 15 and 16). Run 17 rebuilt them from a
+clean checkout to layouts identical to those of runs 12 and 13, and every
+sign-off figure stayed within the record of runs 15 and 16. Run numbers refer
+to the project's table of runs.
 
 Flow control
 ------------
@@ -28,43 +27,309 @@ The egress holds each beat until ``m_axis_tready``. A stall of the egress
 fills the partitions' reorder buffers and stream buffers in turn and then
 stops the ingress. No data is dropped.
 
-Ports and budgets
------------------
-
-The top's budgets count from the mean clock arrival at its port registers:
-inputs 380 ps, outputs 470 ps, ``stat_*`` and ``irq`` 500 ps, with a driver of
-BUFx4_ASAP7_75t_R on every input and 5 fF on every output. Ingress, clock,
-reset and scan pins are on the south edge around the spine, and egress,
-status and ``irq`` on the north edge.
-
-Scan
-----
-
-``scan_en`` selects shift. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the
-top's four chains, and bits ``8p+4`` to ``8p+11`` are the eight chains of
-partition ``p``. The chains are stitched by location in the layout flow and
-invert along their length, because the scan flops have an inverted output
-only. The SRAMs are not accessed while ``scan_en`` is high.
-
-Power
+Clock
 -----
 
-The block draws about 330 mW at the typical corner (an estimate from the
-macros' views and the plan's register count). Supply reaches the block on
-M8 and M9. The static drop was budgeted with bumps on a 40 um pitch for each
-rail, VSS offset by 20 um in both directions, each bump taken as the M9
-points under a 16 um pad. The top's M9 straps of each rail stand 20 um
-apart, and the model places the VDD bump columns over VDD straps, so every
-pad covers one strap of its rail. ``make bump-sources`` writes the model
-from the routed top, and sign-off's IR drop of the top is fed at it. A
-different bump map changes the top's share of the drop, which is 2.2% of the
-3% limit.
+``clk`` is the only clock, 943 ps in functional mode and 10 ns in scan shift.
+It enters at the centre of the south edge. The block has no asynchronous
+input and no clock-domain crossing. The top's tree is balanced against the
+partitions' internal latency, and the port budgets count from the mean
+arrival at the top's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - Insertion delay from ``clk``, mean of the top's 902 port registers
+     - 314.5 ps
+     - 203.0 ps
+     - 17
+   * - Mean of the port registers in the south half (299) and the north
+       half (603) of the die
+     - 314.2 and 314.7 ps
+     - 199.6 and 204.8 ps
+     - 17
+   * - Largest distance of a port register from the mean
+     - 19.5 ps
+     - 12.2 ps
+     - 17
+   * - Latency at the clock pins of ``u_part0``, ``u_part1``, ``u_part2``,
+       ``u_part3``
+     - 166.8, 166.8, 166.7, 166.8 ps
+     - 110.8, 110.5, 110.7, 110.5 ps
+     - 17
+   * - Flat, mean arrival at the top's registers
+     - 313.7 ps
+     - 202.0 ps
+     - 14
+   * - Flat, mean arrival at each partition's registers
+     - 330.5 to 330.8 ps
+     - 214.5 to 214.9 ps
+     - 14
+
+The port registers stay within the plan's 30 ps of their mean at both
+corners. In flat timing every register of the top lies within 22.1 ps of the
+top's mean and every partition register within 13.8 ps of its partition's
+mean (run 14).
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, sampled on the rising edge of
+``clk`` with the input budget of the ingress. A single edge that samples it
+low resets the whole block, and every register of both levels enters and
+leaves reset on the same edge, three edges after the edge that samples
+``rst_n``. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the cycle
+after the first edge that samples ``rst_n`` low. ``s_axis_tready`` stays low
+until the fourth edge after the first edge that samples ``rst_n`` high. A
+reset discards every beat, value, status bit and configuration, so the first
+beat of each stream after it must start a packet. The full rule is given in
+the Leland-RLD interface, section Reset.
+
+Pins and budgets
+----------------
+
+Every signal pin of ``rld_top`` is on the south or the north edge, on M5 and
+M7. The east and west edges carry no signal pin, so units can be placed side
+by side with nothing routed across those edges. VDD and VSS reach both of
+these edges on M1, M2, M6 and M8, where the rails and straps end, and the
+shapes on the east edge lie at the same heights and on the same nets as those
+on the west edge. Neighbours in R0 or MY therefore meet shapes of their own
+net. The pins below are counted on the routed top of run 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signal pins
+     - Span (um)
+     - Ports, west to east
+   * - South
+     - 369
+     - 55.49 to 127.13 (71.64)
+     - ``s_axis_tdata``, ``s_axis_tdest``, ``s_axis_tkeep``,
+       ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tvalid``, ``clk``,
+       ``rst_n``, ``s_axis_tready``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - North
+     - 594
+     - 55.23 to 169.27 (114.04)
+     - ``m_axis_tdata``, ``m_axis_tdest``, ``m_axis_tkeep``,
+       ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``, ``irq``,
+       ``stat_busy``, ``stat_done``, ``stat_error``
+   * - East
+     - 0
+     -
+     -
+   * - West
+     - 0
+     -
+     -
+
+The budgets below are the delay that the outside may use, counted from the
+mean clock arrival at the top's port registers. Every input is driven by a
+BUFx4_ASAP7_75t_R and every output loads 5 fF. The early budget of every port
+is 0 ps. With these budgets the top's worst slack, port paths included, is
+45.6 ps for setup and 13.1 ps for hold over both modes and every corner
+(run 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Direction
+     - Functional (ps)
+     - Shift (ps)
+   * - ``rst_n``, ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tkeep``,
+       ``s_axis_tlast``, ``s_axis_tdest``, ``s_axis_tuser``
+     - south
+     - in
+     - 380
+     - 380
+   * - ``s_axis_tready``
+     - south
+     - out
+     - 470
+     - 470
+   * - ``m_axis_tready``
+     - north
+     - in
+     - 380
+     - 380
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tkeep``,
+       ``m_axis_tlast``, ``m_axis_tdest``
+     - north
+     - out
+     - 470
+     - 470
+   * - ``stat_busy``, ``stat_done``, ``stat_error``, ``irq``
+     - north
+     - out
+     - 500
+     - 500
+   * - ``scan_en``
+     - south
+     - in
+     - 380, with the rule under Scan
+     - 2,000
+   * - ``scan_in``
+     - south
+     - in
+     - hold only
+     - 2,000
+   * - ``scan_out``
+     - south
+     - out
+     - hold only
+     - 2,000
 
 Layers
 ------
 
 The partitions route signals up to M6 and the top up to M7, also over the
 partitions. M8 and M9 carry power only.
+
+Power and IR drop
+-----------------
+
+On the testbench's workload at the typical corner the block draws 207.4 mW
+(runs 13 and 16). Each partition draws 47.6 mW, of which 38.8 mW is its nine
+memories (runs 12 and 15), so the four partitions account for 190.6 mW of the
+block's figure. Both are estimates, because the memories' power rests on
+their typical-only views and the specification's 3.5 mW for each single-port
+and 2.5 mW for each two-port macro.
+
+Supply reaches the block on M8 and M9. The static drop limit of 3% on each
+rail is shared as 0.8% inside the partition, fed at its M6 supply pins, and
+2.2% at the top, fed at a bump model, since the two drops add. The model
+places the bumps of each rail on a 40 um pitch, VSS offset by 20 um in both
+directions, 60 for VDD and 45 for VSS, and feeds each bump at the M9 points
+under a 16 um pad. The top's M9 straps of each rail stand 20 um apart and the
+bump columns are placed over straps of their own rail, so every pad covers
+one strap of its rail. ``make bump-sources`` writes the model from the routed
+top. A bump map that differs from this model changes the top's drop, which
+must stay within its 2.2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fed at
+     - Share of the limit
+     - VDD
+     - VSS
+     - Run
+   * - ``rld_part``
+     - its M6 supply pins
+     - 0.8%
+     - 0.42%
+     - 0.42%
+     - 12, 17
+   * - ``rld_top``
+     - the bump model
+     - 2.2%
+     - 1.05%
+     - 1.58%
+     - 13, 17
+   * - both levels
+     -
+     - 3%
+     - 1.47%
+     - 2.00%
+     - 17
+
+Every drop in this table is an estimate, because it rests on the memories'
+typical-only views.
+
+Scan
+----
+
+The block has full scan, with four chains at the top and eight in each
+partition, shifted at 10 ns. ``scan_en`` selects shift and must be 0 in
+functional operation. Bits 0 to 3 of ``scan_in`` and ``scan_out`` are the
+top's chains, and bits ``8p+4`` to ``8p+11`` are chains 0 to 7 of
+``u_part<p>``. The chains are stitched by location in the layout flow. Their
+lengths in run 17 are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Level
+     - Flops per chain
+     - Output inverted
+   * - 0 to 2
+     - top
+     - 2,323
+     - yes
+   * - 3
+     - top
+     - 2,324
+     - no
+   * - ``8p+4`` to ``8p+11``
+     - partition ``p``
+     - 708
+     - no
+
+The scan flops have an inverted output only, so each flop inverts the bit
+that it passes on, and a chain of odd length returns its pattern inverted.
+The memory wrappers hold the SRAMs' enables off while ``scan_en`` is high, so
+shift never reads or writes a memory, and every clock gate passes the clock
+while ``scan_en`` is high.
+
+``scan_en`` changes only between a shift and a capture phase. A change may
+follow a rising edge of ``clk`` by up to its input budget, and ``scan_en``
+must then be stable for ten functional periods (9.43 ns) before the next
+rising edge. The edge before the change still takes the old value. At the
+10 ns shift period a change one cycle ahead of its first edge meets the rule.
+An at-speed capture therefore holds ``clk`` for ten functional periods after
+``scan_en`` falls, before its launch and capture edges 943 ps apart, and again
+after ``scan_en`` rises, before the first shift edge. Launch on the last shift
+edge is not possible at speed, so at-speed patterns launch on capture. The
+layout flow times ``scan_en`` to this rule with a multicycle path of ten
+periods, and both sign-off modes hold it constant, so a faster change is not
+timed anywhere.
+
+What sign-off left out
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Left out or estimated
+     - Run
+   * - DRC
+     - The deck ran on a sample of windows, 36 of the partition's 180 and
+       180 of the top's 897. Markers in rules that stock ASAP7 blocks also
+       break (16,366 in 11 rules in the partition, 119,564 in 14 rules at the
+       top) are not judged.
+     - 12, 17
+   * - LVS
+     - ASAP7 has no device deck, so the GDS's metal and vias were traced to
+       the cells' pins and no device was extracted. The top traced the
+       partitions to their pins only.
+     - 12, 13, 17
+   * - DRC and LVS
+     - The SRAMs have no layout and were taken as their LEF pins.
+     - 17
+   * - RTL comparison
+     - 24 of the partition's 18,170 compare points and 5 of the top's 29,581
+       rest on 64 random runs of 20,000 cycles rather than a proof. The
+       comparison runs with ``scan_en`` at 0, and the chains are covered by
+       the shift simulation through every chain.
+     - 12, 17
+   * - SRAM views
+     - Typical only, so power, IR drop and the memories' timing are
+       estimates.
+     - every run
+   * - Power
+     - The activity comes from a simulation without cell delays, so glitch
+       power is left out.
+     - 17
 
 Hand-off views
 --------------
@@ -108,7 +373,45 @@ layout, with each port budget counted from a register whose clock arrival is
 nearest the mean. ASAP7's extraction rules have one corner, so one SPEF
 serves every corner. ``port_table.csv`` gives, for each partition port and
 mode, the budget and, in each of the four placements, the delay that the
-outside uses and the flat slack at the slow and fast corners together.
+outside uses and the flat slack at the slow and fast corners together. The
+Liberty views and every slack figure with the memories rest on the memories'
+typical-only views and are estimates.
+
+``make handoff`` reads each view back once in the tool that uses it, from
+``build/handoff/``, and fails if a read fails or disagrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read back by
+     - What is checked
+   * - ``rld_part.lef``
+     - the layout tool, with the kit's LEF, as the top's flow reads it
+     - size 92.124 x 178.2 um, 421 signal pins on M4 and M6 at the spine
+       edge, supply pins on M6 alone, obstructions on M1 to M6
+   * - ``rld_part_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timer, one corner a session, with the top's netlist, SPEF and
+       functional constraints
+     - the same 421 pins as the abstract, four linked instances, and the
+       top's worst setup and hold slack at that corner
+   * - ``rld_part.v``, ``rld_part.spef``, ``rld_part_func.sdc``,
+       ``rld_part_shift.sdc``
+     - the timer, the partition alone, at SS and FF in each mode, and flat
+       timing
+     - every constraint matches, and the worst setup and hold slack
+   * - ``rld_top.v``, ``rld_top.spef``, ``rld_top_func.sdc``,
+       ``rld_top_shift.sdc``
+     - flat timing, in each mode at SS and FF
+     - as in Flat timing below
+   * - ``rld_top.gds``, ``rld_part.gds``
+     - KLayout
+     - one top cell each, four instances of ``rld_part`` of which two are
+       mirrored, and the partition's cells equal in both files
+
+Not read back: the pin order and budget tables, which are text for the
+reader. The GDS files are copies of the layouts that sign-off's DRC and LVS
+judge, and no other deck reads them.
 
 Flat timing
 -----------
