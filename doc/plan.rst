@@ -486,3 +486,11 @@ cycle (6.6 values a cycle for twelve lanes), well within what the shared
 ingress supplies. Egress is always ready in this run. The window starts at
 the first egress beat and ends at the last, and the figure is the values sent
 divided by twelve lanes and the cycles of the window.
+
+The partition's own testbench replays stream 0 of the same cases at its own
+ports, with the ingress to itself and each egress credit returned in the
+cycle after its item. Its figure, the values over three lanes and the cycles
+from the first data item to the last, is higher than in the block, where four
+streams share the ingress, and its activity gives the partition's power at
+sign-off. That power is therefore above a partition's share of the block's
+workload.

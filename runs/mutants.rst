@@ -112,12 +112,66 @@ bound set to see a 0.2% delay would be set for that mutant alone.
 
 An extra bench does not count at a release. Sign-off notes
 ``all: 83.3% by the design's own bench alone, which is what binds at a
-release``, so the release bar is still missed by one. The pending row
-``rld_part:mutants`` now has nothing failing under it, and sign-off fails the
-row until it is removed.
+release``, so the release bar was still missed by one.
+
+The partition's bench as its main bench
+---------------------------------------
+
+For the release the partition is judged on ``tb/rld_part_tb.sv`` alone. Run 19
+tried the nine runs on their own first and caught 25 of 30: the partition
+bench catches the ``st_busy`` mutant, but not the skim window's refetch
+mutant, which only the top's single-run bound had caught. The interface now
+states that bound at the partition's ports as well (Partition ports,
+Throughput), and two runs were added:
+
+* ``part_single`` presents twelve packets, each one direct run of 512 values
+  (widths 1 to 64, unsigned and signed), each on an idle partition with every
+  egress credit returned in the cycle after its item. It fails a packet that
+  leaves below 0.95 values a cycle and prints the slowest as
+  ``single_run_values_per_cycle`` (1.0000). With the refetch mutant the wide
+  packets leave at 0.7496 values a cycle.
+* ``part_workload`` replays stream 0 of the workload with prompt egress
+  credits, checks every item and gives the activity for power. Alone, the
+  partition decodes it at 0.6093 values a lane and cycle, above the 0.5566
+  that it reaches inside the block, where four streams share the ingress.
+
+Sign-off's mutant check with the eleven runs (run 20, release bars)::
+
+    PASS  mutants      2 of 2 items passed, 1180 s
+    all: 26 of 30 caught (1 others proved equivalent)
+    control: 19 of 20 caught (1 others proved equivalent, 1 set aside)
+
+Coverage by the partition bench alone is 99.6% of lines and of branches.
+The survivors, each run against all eleven runs on sign-off's mutant build:
+
+========================================= ====================================================
+Survivor                                  Effect
+========================================= ====================================================
+``rld_regfile_128x64.sv`` ``wen_in`` of   none in any cycle. The write clock gate takes the
+reorder macro 3 stuck at 1                true enable, so the pin differs only while
+                                          ``scan_en`` is high, which sign-off holds at 0.
+``rld_dispatch.sv`` reset value of        none. It is overwritten by the first run and never
+``index_end``                             reaches the lead of 3,072 values. No run's cycle
+                                          count changes.
+``rld_lane.sv`` lane 0 extract mask,      none. The compare holds exactly when bits 6:4 are
+bit 3 of the width inverted               not all zero. No run's cycle count changes.
+``rld_dispatch.sv`` bit 9 of the run's    credit timing only. The skim unit stops up to 512
+end index stuck at 1                      values early, and ``part_encodings`` ends at cycle
+                                          32,806 instead of 32,730 with every item unchanged.
+                                          The interface states no timing for ``in_credit``.
+``rld_bank_xbar.sv`` bit 1 of the skim    timing only (control). The skim unit no longer takes
+unit's wait count stuck at 0              the banks after two cycles of waiting. Cycle counts
+                                          move both ways (``part_long`` 9,847 against 9,672,
+                                          ``part_stall`` 6,071 against 6,559) with every item
+                                          unchanged. The interface states the arbitration
+                                          outcome, but no port shows it cycle by cycle.
+========================================= ====================================================
+
+The top keeps its own bench, which caught 26 of 30 of the top's mutants in
+run 20 as before.
 
 Not checked: the long-run and short-run figures of the ``long_runs`` and
 ``short_runs`` runs still have no stated bound, and the single-run bound is
-measured on 64-bit direct runs only. Patched-base runs with many patches
+measured on direct runs only. Patched-base runs with many patches
 decode below one value a cycle (0.89 for 20 patches in 512 values), so the
 bound does not cover them.

@@ -1,9 +1,7 @@
 name,figure,value
-rld_part,bench_cycles,7475
-rld_part,bench_lane_values_per_cycle,0.5566
-rld_part,bench_long_runs_values_per_cycle,0.381
-rld_part,bench_short_runs_values_per_cycle,0.3607
-rld_part,bench_single_run_values_per_cycle,1.0139
+rld_part,bench_cycles,7075
+rld_part,bench_lane_values_per_cycle,0.6093
+rld_part,bench_single_run_values_per_cycle,1
 rld_part,cell_area_um2,5016.35
 rld_part,core_area_um2,16416.5
 rld_part,die_area_um2,16416.5
@@ -11,7 +9,7 @@ rld_part,excepted_endpoints,8
 rld_part,exceptions,3
 rld_part,hold_slack_ns,0.012008
 rld_part,period_ns,0.943
-rld_part,power_mw,47.6469
+rld_part,power_mw,49.7445
 rld_part,setup_slack_ns,0.024046
 rld_part,synth_cells,27857
 rld_part,timed_endpoints,25750
@@ -28,7 +26,7 @@ rld_top,excepted_endpoints,72
 rld_top,exceptions,4
 rld_top,hold_slack_ns,0.013071
 rld_top,period_ns,0.943
-rld_top,power_mw,207.406
+rld_top,power_mw,215.796
 rld_top,setup_slack_ns,0.045558
 rld_top,synth_cells,21352
 rld_top,timed_endpoints,43162
