@@ -210,3 +210,36 @@ cause and the fix of each run that decided something.
      - 33,349 / 33,194
      - 5,016 / 5,790
      - Full sign-off
+   * - 18
+     - both levels, run 17's layouts
+     - ECO stage, nothing left to repair; ``scan_en`` paths in the flow's mode
+     - +16.1 / +30.2
+     - 0
+     - +12.1 / +12.9 (FF)
+     - 
+     - 0
+     - 33,349 / 33,194
+     - 5,016 / 5,790
+     - Release
+   * - 19
+     - rld_part
+     - bench, coverage and mutants with the partition's own bench alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release
+   * - 20
+     - both levels
+     - clean checkout of f3da2f3 to GDS with the ECO stage; release bars and sign-off at 52a6f4f
+     - +24.0 / +45.6
+     - 0
+     - +12.0 / +13.1 (FF)
+     - 0 after detailed routing
+     - 0
+     - 33,349 / 33,194
+     - 5,016 / 5,790
+     - Release

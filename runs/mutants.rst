@@ -50,8 +50,8 @@ compared with and without each of the three sequential ones:
 ========================================= ====================================================
 Survivor                                  Effect
 ========================================= ====================================================
-``rld_part.sv`` ``ingress_busy |          none at the ports. Each removed term implies a row
-rows_busy | queue_busy`` stuck at 0 in    or packet-queue credit not yet returned, and the
+``rld_part.sv`` the OR of the ingress,    none at the ports. Each removed term implies a row
+row and queue terms stuck at 0 in         or packet-queue credit not yet returned, and the
 ``st_busy``                               spine's credit counters keep ``stat_busy`` high one
                                           cycle longer than ``st_busy`` would, south and north.
                                           Port traces identical in every run.
