@@ -18,11 +18,11 @@ logic run on M2 to M7 (M7 shown in pink). It is drawn by `make route-top`
 
 ## Status
 
-Both levels are signed off under the release bars. Run 20 built them from a
-clean checkout with the ECO stage in the flow, which found nothing left to
-repair, and the sign-off command gave SIGNOFF PASS on `rld_part` and on
-`rld_top`, with the partition judged on its own bench alone, as a release
-requires. Flat timing across both levels meets setup and hold in both modes
+Both levels are signed off. Run 20 built them from a clean checkout with the
+ECO stage in the flow, which found nothing left to repair, and the sign-off
+command gave SIGNOFF PASS on `rld_part` and on `rld_top`, with the partition
+judged on its own bench alone, as a release requires, and every release bar
+of the partition met. Flat timing across both levels meets setup and hold in both modes
 with every partition port within its budget in all four placements, the
 project's own checks and the sum of both levels' IR drop pass, and every
 hand-off view is built and read back. `signoff/pending` is empty. `make
@@ -64,7 +64,7 @@ an estimate.
 | Coverage | 90% of lines and branches | `rld_part` 99.6% and 99.6% on its own bench; `rld_top` 99.3% and 99.1% | 20, 52a6f4f |
 | Mutants | 26 of 30, 14 of 20 in control, main bench alone | `rld_part` 26 of 30 and 19 of 20; `rld_top` 26 of 30 and 19 of 20 | 20, 52a6f4f |
 | Outline (goal) | `rld_part` die at most 16,420 um2; `rld_top` at most 86,110 um2 | 16,416.5 um2 (92.124 x 178.2 um); 86,104.8 um2 (224.424 x 383.67 um) | 20, 52a6f4f |
-| Sign-off | SIGNOFF PASS at both levels under the release bars | `rld_part` release bars met, SIGNOFF PASS with the record renewed (28 checks); `rld_top` SIGNOFF PASS (29 checks) | 20, 52a6f4f |
+| Sign-off | SIGNOFF PASS at both levels under the release bars | `rld_part` release bars met, then SIGNOFF PASS with the record renewed (28 checks); `rld_top` SIGNOFF PASS with the record renewed (29 checks) | 20, 52a6f4f |
 
 The block draws 215.8 mW on the workload at the typical corner, with each
 partition counted at the 49.7 mW of its own bench's workload, of which
