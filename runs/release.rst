@@ -112,3 +112,15 @@ flat timing unchanged from run 14 and every view read back::
 Hold at FF after the ECO stage: +12.0 ps in the partition and +13.1 ps at the
 top (sign-off), +12.1 ps flat. Hold is positive at every corner in both modes
 (partition +30.7 ps at SS and +18.9 ps at TT, top +34.3 ps and +21.3 ps).
+
+Continuous integration
+----------------------
+
+At the last landing ``.ci/run`` took 18.7 minutes, with every step in series.
+The function checks need only the sources, so ``make ci`` now runs its steps
+three at a time, and the sign-off command's function checks (eight threads)
+run beside the partition's flow (four threads). A clean checkout of 6c48d9f
+with an empty HOME passed in 11.7 minutes, with every step of the series run
+(model tests, function checks of both levels, the partition's flow to global
+placement with its checks and their failing-input tests, equivalence, the
+floorplan check and its test, and ``signoff --early`` at both levels).

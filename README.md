@@ -115,7 +115,8 @@ function checks of both levels (lock, design, bench, coverage, mutants), the
 partition's flow through global placement with its checks, equivalence of
 that netlist with the RTL, the floorplan check and its failing-input test, and
 `signoff --early` on both levels, the top's with the routed partition's views,
-for which CI also routes the partition. `.ci/run` runs it on a clean checkout.
+for which CI also routes the partition. `.ci/run` runs it on a clean checkout
+with an empty HOME, in 11.7 minutes at commit 6c48d9f.
 
 `make signoff` builds both levels to GDS from the sources (`make route-part`,
 `make abstract-part`, `make route-top`, with the ECO stage on each routed
