@@ -60,7 +60,7 @@ added the findings from R-12 on.
      - high
      - Rows are freed as the oldest unfinished run's data cursor passes them.
      - bench runs ``long_runs`` and ``fill`` (``single_run_values_per_cycle``,
-       at least 0.95), and the partition bench's ``part_single``, run 20
+       at least 0.95), and the partition bench's ``part_single``, run 21
    * - R-06
      - At two cycles a header, a stream of one-value direct and three-value
        short repeat runs gave 1.0 value a cycle a partition, against 1.65.
@@ -83,7 +83,7 @@ added the findings from R-12 on.
        points under a 16 um pad, and the limit is shared as 0.8% in the
        partition and 2.2% at the top.
      - sign-off ``ir`` at both levels, the top's fed at the bump model, and
-       the sum of both drops (run 20: 1.49% VDD, 2.08% VSS)
+       the sum of both drops (run 21: 1.49% VDD, 2.08% VSS)
    * - R-09
      - Sizing the outline on synthesized area gave a routed utilization of 59
        to 66%, because routing and SRAM hold buffers add 8 to 24% of cells.

@@ -8,8 +8,8 @@ mirrored. Compressed streams enter at the south edge and decoded values leave
 at the north edge. The ports and their behaviour are specified in the
 Leland-RLD interface, and the design behind them in the Leland-RLD plan.
 
-Both levels are signed off under the release bars (run 20), on layouts built
-from a clean checkout with the ECO stage in the flow. Run numbers refer to
+Both levels are signed off under the release bars in release 1.0 (run 21,
+``make release`` on a clean checkout of the commit tagged ``v1.0``). Run numbers refer to
 the project's table of runs.
 
 Flow control
@@ -45,34 +45,34 @@ arrival at the top's port registers.
    * - Insertion delay from ``clk``, mean of the top's 902 port registers
      - 314.5 ps
      - 203.0 ps
-     - 20
+     - 21
    * - Mean of the port registers in the south half (299) and the north
        half (603) of the die
      - 314.2 and 314.7 ps
      - 199.6 and 204.8 ps
-     - 20
+     - 21
    * - Largest distance of a port register from the mean
      - 19.5 ps
      - 12.2 ps
-     - 20
+     - 21
    * - Latency at the clock pins of ``u_part0``, ``u_part1``, ``u_part2``,
        ``u_part3``
      - 166.8, 166.8, 166.7, 166.8 ps
      - 110.8, 110.5, 110.7, 110.5 ps
-     - 20
+     - 21
    * - Flat, mean arrival at the top's registers
      - 313.7 ps
      - 202.0 ps
-     - 20
+     - 21
    * - Flat, mean arrival at each partition's registers
      - 330.5 to 330.8 ps
      - 214.5 to 214.9 ps
-     - 20
+     - 21
 
 The port registers stay within the plan's 30 ps of their mean at both
 corners. In flat timing every register of the top lies within 22.1 ps of the
 top's mean and every partition register within 13.8 ps of its partition's
-mean (run 20).
+mean (run 21).
 
 Reset
 -----
@@ -97,7 +97,7 @@ by side with nothing routed across those edges. VDD and VSS reach both of
 these edges on M1, M2, M6 and M8, where the rails and straps end, and the
 shapes on the east edge lie at the same heights and on the same nets as those
 on the west edge. Neighbours in R0 or MY therefore meet shapes of their own
-net. The pins below are counted on the routed top of run 17, whose pins run 20 kept.
+net. The pins below are counted on the routed top of run 17, whose pins run 21 kept.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,7 @@ mean clock arrival at the top's port registers. Every input is driven by a
 BUFx4_ASAP7_75t_R and every output loads 5 fF. The early budget of every port
 is 0 ps. With these budgets the top's worst slack, port paths included, is
 45.6 ps for setup and 13.1 ps for hold over both modes and every corner
-(run 20).
+(run 21).
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +185,12 @@ is 0 ps. With these budgets the top's worst slack, port paths included, is
      - hold only
      - 2,000
 
+The partition's own port budgets, which the one partition netlist meets in
+all four placements, are set out in the Leland-RLD plan, section Budgets, and
+delivered as ``budgets.csv`` with the flat slack of every port in
+``port_table.csv``. In run 21 the least spare budget over all 840 port rows
+was 120.3 ps late and 17.7 ps early.
+
 Layers
 ------
 
@@ -195,7 +201,7 @@ Power and IR drop
 -----------------
 
 On the testbench's workload at the typical corner the block draws 215.8 mW
-(run 20). Each partition counts with the 49.7 mW of its own testbench's
+(run 21). Each partition counts with the 49.7 mW of its own testbench's
 workload, of which 39.3 mW is its nine memories, so the four partitions
 account for 199.0 mW of the block's figure. The partition's own workload run
 has the ingress to itself, so its figure lies above a partition's share of
@@ -228,19 +234,19 @@ must stay within its 2.2%.
      - 0.8%
      - 0.43%
      - 0.43%
-     - 20
+     - 21
    * - ``rld_top``
      - the bump model
      - 2.2%
      - 1.06%
      - 1.65%
-     - 20
+     - 21
    * - both levels
      -
      - 3%
      - 1.49%
      - 2.08%
-     - 20
+     - 21
 
 Every drop in this table is an estimate, because it rests on the memories'
 typical-only views.
@@ -253,7 +259,7 @@ partition, shifted at 10 ns. ``scan_en`` selects shift and must be 0 in
 functional operation. Bits 0 to 3 of ``scan_in`` and ``scan_out`` are the
 top's chains, and bits ``8p+4`` to ``8p+11`` are chains 0 to 7 of
 ``u_part<p>``. The chains are stitched by location in the layout flow. Their
-lengths in run 20 are given below.
+lengths in run 21 are given below.
 
 .. list-table::
    :header-rows: 1
@@ -308,21 +314,21 @@ What sign-off left out
        180 of the top's 897. Markers in rules that stock ASAP7 blocks also
        break (16,366 in 11 rules in the partition, 119,564 in 14 rules at the
        top) are not judged.
-     - 20
+     - 21
    * - LVS
      - ASAP7 has no device deck, so the GDS's metal and vias were traced to
        the cells' pins and no device was extracted. The top traced the
        partitions to their pins only.
-     - 20
+     - 21
    * - DRC and LVS
      - The SRAMs have no layout and were taken as their LEF pins.
-     - 20
+     - 21
    * - RTL comparison
      - 24 of the partition's 18,170 compare points and 5 of the top's 29,581
        rest on 64 random runs of 20,000 cycles rather than a proof. The
        comparison runs with ``scan_en`` at 0, and the chains are covered by
        the shift simulation through every chain.
-     - 20
+     - 21
    * - SRAM views
      - Typical only, so power, IR drop and the memories' timing are
        estimates.
@@ -330,7 +336,7 @@ What sign-off left out
    * - Power
      - The activity comes from a simulation without cell delays, so glitch
        power is left out.
-     - 20
+     - 21
 
 Hand-off views
 --------------

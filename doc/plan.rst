@@ -370,8 +370,8 @@ constraints hold the exceptions below and no others.
      - the shift simulation drives ``scan_en`` by that rule, with a change
        halfway through the shift, and asserts it at every rising edge
 
-The worst ``scan_en`` paths in the flow's mode, on the routed layouts of run
-18, have 7,688 ps of setup slack at SS in the partition and 7,071 ps at the
+The worst ``scan_en`` paths in the flow's mode, on the routed layouts of runs
+18 and 21, have 7,688 ps of setup slack at SS in the partition and 7,071 ps at the
 top, and 35.5 ps and 38.3 ps of hold slack at FF.
 
 Sizes and margins

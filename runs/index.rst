@@ -243,3 +243,14 @@ cause and the fix of each run that decided something.
      - 33,349 / 33,194
      - 5,016 / 5,790
      - Release
+   * - 21
+     - both levels
+     - ``make release`` from a clean checkout of 65ff471 (``v1.0``): both levels SIGNOFF PASS under the release bars
+     - +24.0 / +45.6
+     - 0
+     - +12.0 / +13.1 (FF)
+     - 0 after detailed routing
+     - 0
+     - 33,349 / 33,194
+     - 5,016 / 5,790
+     - Release

@@ -167,8 +167,39 @@ unit's wait count stuck at 0              the banks after two cycles of waiting.
                                           outcome, but no port shows it cycle by cycle.
 ========================================= ====================================================
 
-The top keeps its own bench, which caught 26 of 30 of the top's mutants in
-run 20 as before.
+The top keeps its own bench, which caught 26 of 30 of the top's mutants and
+19 of 20 in control in run 20, as before. Its five survivors were traced on
+sign-off's own mutant build with every top port logged in every cycle, in the
+twelve runs and in ten extra cases of legal input (single-stream runs of tiny
+runs, the ``delta_varints`` content of two and four streams on one stream,
+packets paused between their first and second beat):
+
+========================================= ====================================================
+Survivor                                  Effect
+========================================= ====================================================
+``rld_lane_funnel.sv`` bit 6 of the       none. The bit reaches a field only for a step of 62
+shift stuck at 1 in the last funnel       to 64 bits that starts 1 to 3 bits into a word, and
+level (``u_part2``, lane 1)               fields that wide are 64 bits wide and byte-aligned,
+                                          so the extract mask always drops it.
+``rld_row_free.sv`` the hold candidate    timing only. A row is freed a cycle early or late
+never counts as nearest (``u_part0``)     when every lane is idle as a run enters hold. In the
+                                          twelve runs only two ``in_credit`` returns of
+                                          partition 0 move. With two streams' content on one
+                                          stream, 4 of 1,010 ingress beats were accepted up to
+                                          6 cycles earlier or 1 later, with every value and
+                                          its order unchanged; the interface leaves that
+                                          timing free.
+``rld_part.sv`` the busy terms but the    none at the top's ports. The spine's credit
+reorder's stuck at 0 (``u_part3``)        counters keep ``stat_busy[3]`` high for as long.
+                                          The partition bench catches it.
+``rld_age_order.sv`` bit 4 of the         none seen. It can reorder an idle lane against a
+origin stuck at 0 (``u_part0``)           busy one for a cycle, where the order is free; it
+                                          did so in 10 cycles of the twelve runs with every
+                                          port unchanged.
+``rld_reorder.sv`` macro 1 read without   none at the top (control). Only ``out_data`` bits
+its ready flag (``u_part0``)              that carry no value change (the upper half of a
+                                          one-value item), which the packer never reads.
+========================================= ====================================================
 
 Not checked: the long-run and short-run figures of the ``long_runs`` and
 ``short_runs`` runs still have no stated bound, and the single-run bound is

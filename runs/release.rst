@@ -113,6 +113,55 @@ Hold at FF after the ECO stage: +12.0 ps in the partition and +13.1 ps at the
 top (sign-off), +12.1 ps flat. Hold is positive at every corner in both modes
 (partition +30.7 ps at SS and +18.9 ps at TT, top +34.3 ps and +21.3 ps).
 
+Release run (run 21)
+--------------------
+
+Run 21 is ``make release`` on a clean checkout of 65ff471, tagged ``v1.0``,
+with an empty build folder. It took 86 minutes: 7 for both levels to GDS, 4
+for the own checks, the hand-off views, flat timing and the read-back, 22 for
+the partition's sign-off and 55 for the top's, most of it in DRC. Every DEF
+equals run 20's, and the ECO stage changed nothing at either level::
+
+  ECO eco_before: setup 0, hold 0, slew 0, capacitance 0, fanout 0
+  ECO changed nothing: no endpoint short of its aim and no broken limit is left
+
+Both levels pass under the release bars, the record check included::
+
+  PASS  mutants      2 of 2 items passed, 1156 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS rld_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  mutants      2 of 2 items passed, 2974 s
+  PASS  drc          3 of 3 items passed, 3195 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rld_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  IR SUM VDD: 0.430 (rld_part) + 1.056 (rld_top) = 1.486 % of the supply, at most 3: pass
+  IR SUM VSS: 0.430 (rld_part) + 1.650 (rld_top) = 2.080 % of the supply, at most 3: pass
+
+The own checks, flat timing (all 840 port rows within budget, least spare
+120.3 ps late and 17.7 ps early) and the read-back of every hand-off view
+passed, and ``make release`` exited 0. The figures equal run 20's:
+
+=============================== ================== ==================
+Figure                          ``rld_part``       ``rld_top``
+=============================== ================== ==================
+setup, func SS                  +24.0 ps           +45.6 ps
+hold, func FF                   +12.0 ps           +13.1 ps
+hold at SS, TT                  +30.7, +18.9 ps    +34.3, +21.3 ps
+shift setup at SS               +7.22 ns           +7.53 ns
+``scan_en`` in the flow's mode  +7,688 ps, +35.5   +7,071 ps, +38.3
+                                ps hold            ps hold
+IR drop                         0.43%              1.06% VDD, 1.65% VSS
+power at TT (estimates)         49.7 mW            215.8 mW
+mutants, main bench alone       26 of 30, 19 of 20 26 of 30, 19 of 20
+coverage, lines and branches    99.6%, 99.6%       99.3%, 99.1%
+=============================== ================== ==================
+
+Not run in the release: DRC outside the sampled windows (36 of 180 in the
+partition, 180 of 897 at the top), LVS with a device deck, which the kit does
+not have, and a proof of the 24 and 5 compare points that rest on random
+simulation.
+
 Continuous integration
 ----------------------
 
