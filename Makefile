@@ -201,6 +201,7 @@ $(P)/6_gds.stamp: $(P)/6_final.odb FORCE
 
 include scripts/checks.mk
 include flow/rld_top/stages.mk
+include flow/rld_top/trials.mk
 include flow/handoff.mk
 
 # the whole sign-off from the sources: both levels to GDS, the project's own checks, the hand-off views with flat

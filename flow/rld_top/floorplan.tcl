@@ -6,6 +6,9 @@ set site_width 0.054
 set row_height 0.27
 lassign [master_size rld_part] part_width part_height
 set east_x [snap [expr {$part_width + $spine_width}] $grid]
+if {abs($east_x - $part_width - $spine_width) > 0.0005} {
+  error "a spine of $spine_width um puts the east column off the partitions' grid of $grid um"
+}
 set south_y [snap $edge_strip $grid]
 set north_y [snap [expr {$south_y + $part_height + $pair_gap}] $grid]
 set die_width [snap [expr {$east_x + $part_width}] $site_width]

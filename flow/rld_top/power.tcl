@@ -25,3 +25,13 @@ define_pdn_grid -name partitions -macro -cells rld_part -voltage_domains Core -h
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# the top's signals stay off the partitions: each level is extracted alone, so a top wire on M7 over a partition's M6
+# wires would carry a coupling that no run sees. M7 over each partition is an obstruction to the router; the supply
+# straps and their vias, made above, stay.
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+foreach partition [instances_of rld_part] {
+  set box [$partition getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}

@@ -1,8 +1,10 @@
 # partitions at the four corners, with a spine between the columns, strips along the south and north edges and a
-# gap between the north and south pairs. The top's cells (5,500 um2 placed) would fit a spine of 26 um, but the
-# ingress and the four returns run north along it: global routing of the first placement overflowed by 40,800
-# tracks at 26 um and by 4,700 at 32 um, and converged at 40 um.
-set spine_width 40.0
+# gap between the north and south pairs. The spine width is the distance between the columns; it must put the east
+# column on the partitions' grid (0.192 um), and a trial of the flow may set it (SPINE_WIDTH).
+set spine_width 40.164
+if {[info exists ::env(SPINE_WIDTH)]} {
+  set spine_width $::env(SPINE_WIDTH)
+}
 set edge_strip 8.64
 set pair_gap 9.6
 set macro_halo 2.0
