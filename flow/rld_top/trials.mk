@@ -27,8 +27,7 @@ $$(eval $$(call trial_stage,$(1),SPINE_WIDTH=$(2) $(3),3_2_stitch,$(TRIALS)/$(1)
 $$(eval $$(call trial_stage,$(1),SPINE_WIDTH=$(2) $(3),3_3_repair,$(TRIALS)/$(1)/3_2_stitch.odb,flow/repair.tcl))
 $$(eval $$(call trial_stage,$(1),SPINE_WIDTH=$(2) $(3),3_4_detail,$(TRIALS)/$(1)/3_3_repair.odb,flow/detail_place.tcl))
 $$(eval $$(call trial_stage,$(1),SPINE_WIDTH=$(2) $(3),4_1_cts,$(TRIALS)/$(1)/3_4_detail.odb,flow/rld_top/cts.tcl))
-$$(eval $$(call trial_stage,$(1),SPINE_WIDTH=$(2) $(3),5_1_trial_route,$(TRIALS)/$(1)/4_1_cts.odb,\
-  flow/rld_top/trial_route.tcl,tools/route_forecast.tcl))
+$$(eval $$(call trial_stage,$(1),SPINE_WIDTH=$(2) $(3),5_1_trial_route,$(TRIALS)/$(1)/4_1_cts.odb,flow/rld_top/trial_route.tcl,tools/route_forecast.tcl))
 
 $(TRIALS)/$(1)/trial.txt: $(TRIALS)/$(1)/5_1_trial_route.odb scripts/route_trial.py
 	scripts/route_trial.py --dir $(TRIALS)/$(1) --spine $(2) --lef $(KIT_LEFS) $(PARTITION_VIEWS)/rld_part.lef \
