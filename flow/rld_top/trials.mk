@@ -33,6 +33,11 @@ $(TRIALS)/$(1)/trial.txt: $(TRIALS)/$(1)/5_1_trial_route.odb scripts/route_trial
 	scripts/route_trial.py --dir $(TRIALS)/$(1) --spine $(2) --lef $(KIT_LEFS) $(PARTITION_VIEWS)/rld_part.lef \
 	  --tech-lef $(KIT_TECH_LEF) > $$@.tmp && mv $$@.tmp $$@
 	cat $$@
+
+# the congestion maps of the trial's ends, where the edge pins meet the spine
+$(TRIALS)/$(1)/congestion_%.png: $(TRIALS)/$(1)/5_1_trial_route.odb scripts/congestion_map.py scripts/route_trial.py
+	$(KLAYOUT_PYTHON) scripts/congestion_map.py --dir $(TRIALS)/$(1) --lef $(KIT_LEFS) $(PARTITION_VIEWS)/rld_part.lef \
+	  --end $$* --depth 40 --width 1000 --output $$@
 endef
 
 # the spine widths of the plan (32.04 um is off the grid; 32.1 um is the nearest on it) and two narrower ones that
@@ -41,3 +46,6 @@ $(foreach width,40.164 32.1 28.068 24.036 20.004,$(eval $(call trial_rules,spine
 
 .PHONY: route-trials
 route-trials: $(foreach name,$(TRIAL_NAMES),$(TRIALS)/$(name)/trial.txt)
+
+# the edge pin rows on every free track of both layers, against every second one
+$(eval $(call trial_rules,spine_28.068_stride1,28.068,EDGE_PIN_STRIDE=1))
