@@ -138,6 +138,7 @@ ci:
 ci-model:
 	python3 tests/test_model.py
 	python3 tests/test_flat_checks.py
+	python3 tests/test_top_floorplan.py
 
 ci-function:
 	$(SIGNOFF) signoff/rld_part.toml --only lock,design,bench,coverage,mutants --out $(CHECKS)/rld_part.function

@@ -8,10 +8,19 @@ HANDOFF_PART = $(addprefix $(H)/rld_part/rld_part,.gds .lef _SS.lib _TT.lib _FF.
   $(addsuffix .sdc,$(addprefix _,$(MODES))))
 HANDOFF_TOP = $(addprefix $(H)/rld_top/rld_top,.gds .v .spef $(addsuffix .sdc,$(addprefix _,$(MODES))))
 
-.PHONY: handoff flat-timing handoff-readback
-handoff: $(HANDOFF_PART) $(HANDOFF_TOP) flat-timing handoff-readback
+.PHONY: handoff flat-timing handoff-readback check-partition-views partition-digests
+handoff: $(HANDOFF_PART) $(HANDOFF_TOP) flat-timing handoff-readback check-partition-views
 	cp $(FLAT)/budgets.csv $(FLAT)/port_table.csv $(H)/rld_part/
 	ls -l $(H)/rld_part $(H)/rld_top
+
+# the partition is that of release 1.0: each of its hand-off views must have the digest that a build of 1.0 gives.
+# partition-digests writes the list from the views of the build at hand.
+PARTITION_DIGESTS = runs/partition_views_1.0.sha256
+check-partition-views: $(HANDOFF_PART)
+	cd $(H)/rld_part && sha256sum --strict -c $(abspath $(PARTITION_DIGESTS))
+partition-digests: $(HANDOFF_PART)
+	{ echo "# digests of the partition's hand-off views, written by make partition-digests"; \
+	  cd $(H)/rld_part && sha256sum $(notdir $(HANDOFF_PART)); } > $(PARTITION_DIGESTS)
 
 # views that the flow already wrote
 $(H)/rld_part/rld_part.gds: $(P)/6_final.gds

@@ -7,15 +7,20 @@ MACRO_MODELS = $(sort $(wildcard macros/*.v))
 PART_NETLIST = $(P)/3_4_detail.v
 TOP_NETLIST = $(T)/3_4_detail.v
 
-.PHONY: own-checks check-floorplan-routed test-check-floorplan-routed check-ingress-bound check-lane-request check-scan-part check-scan-top check-reset-x \
+.PHONY: own-checks check-floorplan-routed check-floorplan-top test-check-floorplan-routed check-ingress-bound check-lane-request check-scan-part check-scan-top check-reset-x \
   check-reset-x-netlists check-slvt test-own-checks
 
 own-checks: check-ingress-bound check-lane-request check-scan-part check-scan-top check-reset-x \
-  check-reset-x-netlists check-slvt check-floorplan-routed
+  check-reset-x-netlists check-slvt check-floorplan-routed check-floorplan-top
 
 # the routed partition's utilization, channels, pins, chains and layers
 check-floorplan-routed: $(P)/6_final.odb
 	scripts/check_floorplan.py $(P)/6_final.def flow/rld_part/setup.tcl $(KIT_LEFS) --routed
+
+# the routed top's channels, edges and partitions, and no top signal wire over a partition
+check-floorplan-top: $(T)/6_final.odb
+	scripts/check_top_floorplan.py $(T)/6_final.def --abstract $(PARTITION_VIEWS)/rld_part.lef \
+	  --tech-lef $(KIT_TECH_LEF) --routed
 
 # ingress pin to bank write, counted through both levels in every placement
 check-ingress-bound: $(P)/3_4_detail.odb $(T)/3_4_detail.odb
