@@ -4,7 +4,8 @@ Leland-RLD design review
 The plan was reviewed before design work from the requirements and the plan
 alone. Each finding below was worked as a concrete case. The table gives the fix that the plan or the specification
 now carries and the test or run that covers it. A later review of the plan
-added the findings from R-12 on.
+added the findings from R-12 on, and the review of the plan's section on the
+area of the top (release 1.1) added DR-12 to DR-15.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +145,42 @@ added the findings from R-12 on.
        latched under those settings, so a later configuration that turns
        the interrupt off cannot remove it; only a clear does.
      - bench run ``config``
+   * - DR-12
+     - A top net routed on M7 over a partition runs above the partition's M6
+       wires, but each level is extracted alone, so the coupling between
+       them is in no run; the routed 1.0 top had one such net, with 9.6 um of
+       M7 over ``u_part0``.
+     - high
+     - The top's flow makes M7 over each partition an obstruction to the
+       router, between the supply straps, which stay.
+     - own check ``check-floorplan-top`` on the routed top (no signal wire
+       or via over a partition), which fails on the routed 1.0 top and on a
+       broken copy in CI's failing-input test; run 24
+   * - DR-13
+     - The strips and the gap have about 300 and 330 horizontal tracks a
+       side after the straps, and the north edge's 594 pins escape over the
+       north partitions through the north strip.
+     - high
+     - Nothing is routed over the partitions; the strips and the gap carry
+       only the pin escapes and the top's cells placed in them, and the edge
+       pin rows stand within the spine, so that 66 pins a side escape
+       instead of 224.
+     - the track budget of each strip and gap side against its global-route
+       use, in the record of the area of the top; runs 22 and 23
+   * - DR-14
+     - At the 1.0 width the strips and the gap would have to total 6.75 um
+       to reach 81,500 um2, leaving no row for the port registers.
+     - medium
+     - The saving comes from the spine: 28.068 um (die 212.328 x 383.67 um,
+       81,463.9 um2), with the strips and the gap as in 1.0.
+     - the global-route trials by spine width, with overflow by layer and
+       region, runs 22 and 23; the routed top, run 24
+   * - DR-15
+     - The floorplan check measured the partition's channels only, so a top
+       whose gap had grown to 12 um would have passed every check.
+     - medium
+     - The top's floorplan check holds the routed top's strips and gap to
+       10 um each.
+     - own check ``check-floorplan-top`` on the routed top, with its
+       failing-input test (a gap of 12.072 um, a north strip of 11.022 um)
+       in CI; run 24

@@ -240,13 +240,21 @@ in the order ingress, clock, reset, credits and status, scan, egress. The
 east pair is mirrored about a vertical axis, which keeps every pin's height.
 
 The top's die was 224.4 x 395.6 um around the first partition outline of
-92.1 x 184.1 um (run 6), and is 224.4 x 383.7 um around the outline of run 9
-(run 10). The partitions sit at the four
-corners on the routing grid, the west pair as drawn and the east pair
-mirrored, with a spine of 40 um between them, widened from the 20 um of the
-first estimate because global routing overflowed along it (see the runs'
-record on the spine width). Ingress, clock, reset and scan pins are on the
-south edge around the spine, and egress, status and ``irq`` on the north edge.
+92.1 x 184.1 um (run 6), and 224.4 x 383.7 um around the outline of run 9
+(run 10) with a spine of 40.164 um, widened from the 20 um of the first
+estimate after early global-route trials outside the flow (see the runs'
+record on the spine width). In release 1.1 the die is 212.328 x 383.67 um
+(81,463.9 um2), with a spine of 28.068 um, strips of 8.64 um (south) and
+8.862 um (north) and a gap of 9.768 um between the pairs: global-route trials
+run as stages of the flow traced the crowding of a narrower spine to the edge
+pins that escaped over the partitions, and the edge pin rows now stand within
+the spine (see the runs' record on the area of the top). The partitions sit at
+the four corners on their 0.192 um grid, the west pair as drawn and the east
+pair mirrored. Ingress, clock, reset and scan pins are on the south edge and
+egress, status and ``irq`` on the north edge, each row on every second free
+track of M5 and M7 and centred on the clock. The top routes signals up to M7
+in its own area only: M7 over each partition is an obstruction to its router,
+since each level is extracted alone.
 
 Clock
 -----

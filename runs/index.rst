@@ -6,7 +6,9 @@ slow corner (SS, 0.63 V, 100 C) at the stage reached, with ideal clocks
 before the clock tree and extracted wires after routing, and with scan flops,
 clock gates, 5% derates and the uncertainties in. Sign-off rows give
 sign-off's own figures, over both modes and every corner. Area is the
-standard-cell area with taps, memories and partitions left out. The records beside this table give the
+standard-cell area with taps, memories and partitions left out. Trial rows give a figure for each trial, in
+the order of their stage column, and their DRC column gives the router's
+forecast of the violations that a first detailed routing would leave. The records beside this table give the
 cause and the fix of each run that decided something.
 
 .. list-table::
@@ -254,3 +256,36 @@ cause and the fix of each run that decided something.
      - 33,349 / 33,194
      - 5,016 / 5,790
      - Release
+   * - 22
+     - rld_top
+     - global-route trials from a clean checkout of d83adac, 1.0 pin rows, spines of 40.164, 32.1, 28.068, 24.036 and 20.004 um
+     - +16.9 / +20.0 / +9.9 / +2.1 / -56.2
+     - 
+     - 
+     - 0 / 0 / 0 / 0 / 767
+     - forecast 0 / 0 / 1,307 / 2,095 / 68,788
+     - 
+     - 
+     - Area of the top
+   * - 23
+     - rld_top
+     - global-route trials from a clean checkout of 4394f11, pin rows within the spine, same widths, and one-track rows at 28.068 um
+     - +21.5 / +22.7 / -3.5 / -12.1 / -51.2; +32.0
+     - 
+     - 
+     - 0 / 0 / 0 / 0 / 2,229; 0
+     - forecast 0 / 0 / 0 / 1,497 / 63,010; 0
+     - 
+     - 
+     - Area of the top
+   * - 24
+     - both levels
+     - 4394f11 to GDS with the ECO stage, spine 28.068 um, own checks, hand-off views, flat timing, sign-off of both levels
+     - +24.0 / +80.2
+     - 0
+     - +12.0 / +7.3 (FF)
+     - 0
+     - 0
+     - 33,349 / 30,916
+     - 5,016 / 5,847
+     - Area of the top

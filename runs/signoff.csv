@@ -19,15 +19,15 @@ rld_top,bench_lane_values_per_cycle,0.5566
 rld_top,bench_long_runs_values_per_cycle,0.381
 rld_top,bench_short_runs_values_per_cycle,0.3607
 rld_top,bench_single_run_values_per_cycle,1.0139
-rld_top,cell_area_um2,5790.2
-rld_top,core_area_um2,86104.8
-rld_top,die_area_um2,86104.8
+rld_top,cell_area_um2,5846.87
+rld_top,core_area_um2,81463.9
+rld_top,die_area_um2,81463.9
 rld_top,excepted_endpoints,72
 rld_top,exceptions,4
-rld_top,hold_slack_ns,0.013071
+rld_top,hold_slack_ns,0.007259
 rld_top,period_ns,0.943
-rld_top,power_mw,215.796
-rld_top,setup_slack_ns,0.045558
+rld_top,power_mw,217.586
+rld_top,setup_slack_ns,0.08022
 rld_top,synth_cells,21352
 rld_top,timed_endpoints,43162
-rld_top,wire_length_um,369198
+rld_top,wire_length_um,422819

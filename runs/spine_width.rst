@@ -24,3 +24,11 @@ lands on its edges. The spine was widened to 40 um, and the die became
 224.4 x 395.6 um. The top is the level most over its cell estimate (21,353
 against 15,000), mostly flops of the egress FIFOs, the packers and the
 ingress stations, so its area, not only its wiring, needs the width.
+
+Release 1.1 repeated the trials as stages of the flow, with the figures
+rebuilt from the repository (record: area of the top, runs 22 and 23). The
+flow's global route did not overflow at any width from 40.164 um down to
+24.036 um; the router's forecast of detailed routing traced the crowding of
+a narrower spine to the edge pins that escaped over the partitions through
+the strips. With the edge pin rows kept within the spine the top routes at
+28.068 um, and the die is 212.328 x 383.67 um.

@@ -44,8 +44,8 @@ endef
 # find where the route overflows, with the edge pin rows of the flow
 $(foreach width,40.164 32.1 28.068 24.036 20.004,$(eval $(call trial_rules,spine_$(width),$(width),)))
 
-.PHONY: route-trials
-route-trials: $(foreach name,$(TRIAL_NAMES),$(TRIALS)/$(name)/trial.txt)
-
 # the edge pin rows on every free track of both layers, against every second one
 $(eval $(call trial_rules,spine_28.068_stride1,28.068,EDGE_PIN_STRIDE=1))
+
+.PHONY: route-trials
+route-trials: $(foreach name,$(TRIAL_NAMES),$(TRIALS)/$(name)/trial.txt)
