@@ -8,11 +8,14 @@ the partition ``rld_part`` are placed at the corners around a spine of
 at the north edge. The ports and their behaviour are specified in the
 Leland-RLD interface, and the design behind them in the Leland-RLD plan.
 
-This is release 1.1. Its partition is that of release 1.0 (commit 65ff471):
-every hand-off view of ``rld_part`` equals that of a 1.0 build, digest for
-digest, so the partition's figures below are those of 1.0's release run
-(run 21). The top's figures come from run 24, the routed 1.1 top with its
-sign-off. Run numbers refer to the project's table of runs.
+This is release 1.1, commit 86220db. Both levels are signed off under the
+release bars in run 25, ``make release`` on a clean checkout of that commit.
+Its partition is that of release 1.0 (commit 65ff471): every hand-off view of
+``rld_part`` equals that of a 1.0 build, digest for digest, so the
+partition's figures below are those of 1.0's release run (run 21), which run
+25 repeated. The top's figures come from run 24, the routed 1.1 top with its
+sign-off, and run 25 repeated every one of them. Run numbers refer to the
+project's table of runs.
 
 Release 1.1 against 1.0
 -----------------------

@@ -247,7 +247,7 @@ cause and the fix of each run that decided something.
      - Release
    * - 21
      - both levels
-     - ``make release`` from a clean checkout of 65ff471 (``v1.0``): both levels SIGNOFF PASS under the release bars
+     - ``make release`` from a clean checkout of 65ff471 (release 1.0): both levels SIGNOFF PASS under the release bars
      - +24.0 / +45.6
      - 0
      - +12.0 / +13.1 (FF)
@@ -285,6 +285,17 @@ cause and the fix of each run that decided something.
      - 0
      - +12.0 / +7.3 (FF)
      - 0
+     - 0
+     - 33,349 / 30,916
+     - 5,016 / 5,847
+     - Area of the top
+   * - 25
+     - both levels
+     - ``make release`` from a clean checkout of 86220db (release 1.1): both levels SIGNOFF PASS under the release bars
+     - +24.0 / +80.2
+     - 0
+     - +12.0 / +7.3 (FF)
+     - 0 after detailed routing
      - 0
      - 33,349 / 30,916
      - 5,016 / 5,847

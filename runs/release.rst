@@ -116,7 +116,7 @@ top (sign-off), +12.1 ps flat. Hold is positive at every corner in both modes
 Release run (run 21)
 --------------------
 
-Run 21 is ``make release`` on a clean checkout of 65ff471, tagged ``v1.0``,
+Run 21 is ``make release`` on a clean checkout of 65ff471, release 1.0,
 with an empty build folder. It took 86 minutes: 7 for both levels to GDS, 4
 for the own checks, the hand-off views, flat timing and the read-back, 22 for
 the partition's sign-off and 55 for the top's, most of it in DRC. Every DEF

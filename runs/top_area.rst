@@ -323,3 +323,48 @@ The top's wire is 15% longer than 1.0's 369,198 um although the spine is
 narrower; placement put about 850 um2 of the top's cells in the strips and
 the gap, against 350 um2 at 40.164 um, but the cause of the longer wire was
 not traced further.
+
+Release run (run 25)
+--------------------
+
+Run 25 is ``make release`` on a clean checkout of 86220db, release 1.1,
+beside the locked files and with an empty build folder. It took 80 minutes
+and ended with exit 0. Both levels were built from the sources to GDS, the
+ECO stage found nothing to repair at either level, every DEF equals run 24's,
+and the merged top GDS differs from run 24's only in the dates that the merge
+writes into its 282 library and cell headers. The own checks pass, the top's
+floorplan check among them::
+
+  spine 28.068 um; south strip 8.640 um, gap between the pairs 9.768 um, north strip 8.862 um
+  routed signal nets 31883; nets with wires over a partition 0
+  build/flow/rld_top/6_final.def: top floorplan checks pass
+
+The partition's ten hand-off views equal 1.0's digests, flat timing passes
+with every port within its 1.0 budget, and every view was read back::
+
+  PORT TABLE least spare budget: 79.0 ps late, 15.7 ps early
+  FLAT PASS: met in every mode and corner, and every port within its budget in every placement
+
+Both levels pass under the release bars, the lock and record checks
+included::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS rld_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 578 s
+  PASS  mutants      2 of 2 items passed, 2497 s
+  PASS  drc          3 of 3 items passed, 2950 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rld_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  IR SUM VDD: 0.430 (rld_part) + 1.480 (rld_top) = 1.909 % of the supply, at most 3: pass
+  IR SUM VSS: 0.430 (rld_part) + 2.061 (rld_top) = 2.491 % of the supply, at most 3: pass
+
+Every figure of run 25 equals run 24's: the top's die 81,463.9 um2 (goals
+at most 81,500 and 86,110 um2), setup +80.2 ps at SS, hold +7.3 ps at FF,
++13.8 ps at TT and +22.1 ps at SS, shift setup +7.46 ns, power 217.6 mW,
+IR 1.48% and 2.06%, coverage 99.3% and 99.1%, 26 of 30 mutants and 19 of 20
+in control; the partition's are those of 1.0.
+

@@ -23,7 +23,7 @@ partition in [doc/images](doc/images/rld_part_routed.png).
 | Release | Commit | Die of `rld_top` | What changed |
 |---|---|---|---|
 | 1.0 | 65ff471 | 224.424 x 383.67 um, 86,104.8 um2 | first release: both levels signed off under the release bars (run 21) |
-| 1.1 | this state of the repository | 212.328 x 383.67 um, 81,463.9 um2 | the top's area recovered from the spine; the partition, the RTL, the benches, the ports and their budgets unchanged |
+| 1.1 | 86220db | 212.328 x 383.67 um, 81,463.9 um2 | the top's area recovered from the spine; the partition, the RTL, the benches, the ports and their budgets unchanged (run 25) |
 
 Each release is named by its commit; the repository holds no release tags.
 Release 1.0 stays buildable from its commit with `make release`.
@@ -46,15 +46,20 @@ budgets and the route.
 
 ## Status
 
-Release 1.1 is built and checked in run 24, the routed top at a spine of
-28.068 um with both levels' views from the sources: the top's sign-off passes
-every check but `levels`, which needs the partition's own run in the same
-build, and the die goal of at most 81,500 um2 is met. The partition's
-hand-off views equal those of a 1.0 build, digest for digest, so its 1.0
-sign-off (run 21) stands for them. Flat timing meets setup and hold in both
-modes with every partition port within its 1.0 budget in all four
-placements, every own check passes, and every hand-off view was built and
-read back. `signoff/pending` is empty.
+**Release 1.1** is commit 86220db. Run 25 is `make release` on a clean
+checkout of it: both levels were built from the sources to GDS with the ECO
+stage, which found nothing left to repair, and the sign-off command gave
+SIGNOFF PASS on `rld_part` and on `rld_top` under the release bars, the lock,
+record and goal checks included, with the top's die at 81,463.9 um2 against
+the goal of at most 81,500 um2. The partition's hand-off views equal those of
+a 1.0 build, digest for digest, and no signal wire of the top lies over a
+partition. Flat timing meets setup and hold in both modes with every
+partition port within its 1.0 budget in all four placements, every own check
+and the sum of both levels' IR drop pass, and every hand-off view was built
+and read back. `signoff/pending` is empty. Run 25 repeated the figures of
+run 24, from which the release commit's own README took them; the commits
+after 86220db add the release run's records and change no input of the
+build.
 
 Open, and listed in the records: DRC ran on a sample of windows and LVS traced
 metal without a device deck, 24 of the partition's 18,170 and 5 of the top's
@@ -67,40 +72,39 @@ estimate, and the long-run and short-run throughput has no stated bound.
 
 ## Targets and results
 
-Figures of `rld_top` and of flat timing come from run 24, the routed 1.1 top
-at commit 4394f11 with its sign-off; figures of `rld_part` alone come from
-run 21, the 1.0 release run, whose partition views the 1.1 build repeats
-digest for digest. Every figure that rests on the SRAMs' typical-only Liberty
+Figures come from run 25, the release run at commit 86220db, which repeated
+run 24's at 4394f11 and, for the partition, those of 1.0's release run
+(run 21) exactly, unless the row says otherwise. Every figure that rests on the SRAMs' typical-only Liberty
 views (power, IR drop, the macros' timing) is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +24.0 ps; `rld_top` +80.2 ps with the partitions' views; flat +16.1 ps | 21, 65ff471; 24, 4394f11 |
-| Hold at SS, TT and FF | no negative slack | `rld_part` +12.0 ps at FF, +30.7 ps at SS; `rld_top` +7.3 ps at FF, +13.8 ps at TT, +22.1 ps at SS; flat +4.9 ps at FF, +17.9 ps at SS | 21, 65ff471; 24, 4394f11 |
-| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.22 ns, hold +12.0 ps; `rld_top` setup +7.46 ns, hold +7.3 ps; flat setup +7.28 ns, hold +4.9 ps | 21, 65ff471; 24, 4394f11 |
-| Port budgets | every partition port within its 1.0 budget in all four placements | 840 port rows in both modes, least spare 79.0 ps late and 15.7 ps early | 24, 4394f11 |
-| Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the block's workload run (0.6093 for a partition alone) | 24, 4394f11; 21 |
-| Single-run rate | 0.95 values a cycle for a lone direct run | 1.014 at the block's ports, 1.000 at the partition's | 24, 4394f11; 21 |
-| Partition cells | about 26,000 | 27,857 synthesized with `N_LANES` = 3 (22,267 with 2), 33,349 routed | 1, 2, 21 |
-| Top cells | about 15,000 | 21,352 synthesized, 42% over the estimate, 30,916 placed after routing | 24, 4394f11 |
-| SLVT share | at most 35% | 13.1% partition, 8.1% top, placed | own check, 24 |
-| Partition utilization | 56% | 56.3% routed (cells and memories over the core) | own check, 24 |
-| Channels | at most 10 um | partition 7.9 um widest; top: south strip 8.64 um, gap 9.768 um, north strip 8.862 um | own checks, 24 |
-| Top signals over a partition | none | no signal wire or via of the top over a partition | own check, 24 |
-| Ingress pin to stream-buffer write | at most 5 cycles | 3 registers to the south pair's banks, 4 to the north pair's (write on the 4th and 5th edge) | own check, 24 |
-| Lane request to SRAM address | one cycle | no register between any lane request flop and the bank pins | own check, 24 |
-| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | `rld_part` 0.43% both rails; `rld_top` 1.48% VDD, 2.06% VSS at the bump model; sum 1.91% VDD, 2.49% VSS | 21, 65ff471; 24, 4394f11 |
-| Clock skew and insertion | port registers within 30 ps of their mean | `rld_part` 12.5 ps (21); `rld_top` 15.9 ps (sign-off); flat, every register within 19.3 ps of its level's mean, insertion 310 ps (top) and 328 to 335 ps (partitions) at SS | 21; 24, 4394f11 |
-| Scan | 8 chains a partition, 4 at the top | 8 chains of 708 flops, 4 at the top, all 36 shifted end to end with `scan_en` driven by its rule | own check, 24 |
-| DRC and LVS | clean | clean at both levels (DRC on a sample of windows, LVS traced without a device deck) | 21, 65ff471; 24, 4394f11 |
-| Four-state reset | no control output unknown after reset | none unknown, in the RTL and both placed netlists | own check, 24 |
-| Coverage | 90% of lines and branches | `rld_part` 99.6% and 99.6% on its own bench; `rld_top` 99.3% and 99.1% | 21, 65ff471; 24, 4394f11 |
-| Mutants | 26 of 30, 14 of 20 in control, main bench alone | `rld_part` 26 of 30 and 19 of 20; `rld_top` 26 of 30 and 19 of 20 | 21, 65ff471; 24, 4394f11 |
-| Outline (goal) | `rld_part` die at most 16,420 um2; `rld_top` at most 86,110 um2 (locked) and at most 81,500 um2 (release 1.1) | 16,416.5 um2 (92.124 x 178.2 um); 81,463.9 um2 (212.328 x 383.67 um) | 21; 24, 4394f11 |
-| Partition unchanged | the views of release 1.0 | all ten hand-off views of `rld_part` equal the digests of a 1.0 build | own check, 24 |
-| Sign-off | SIGNOFF PASS at both levels under the release bars | `rld_part` SIGNOFF PASS, 29 checks (run 24, the 1.0 partition in the 1.1 build); `rld_top` passes every check, the die goals included, and `levels` once the partition's run is in the build; the release run under the release bars follows this commit | 24, 4394f11 |
+| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +24.0 ps; `rld_top` +80.2 ps with the partitions' views; flat +16.1 ps | 25, 86220db |
+| Hold at SS, TT and FF | no negative slack | `rld_part` +12.0 ps at FF, +30.7 ps at SS; `rld_top` +7.3 ps at FF, +13.8 ps at TT, +22.1 ps at SS; flat +4.9 ps at FF, +17.9 ps at SS | 25, 86220db |
+| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.22 ns, hold +12.0 ps; `rld_top` setup +7.46 ns, hold +7.3 ps; flat setup +7.28 ns, hold +4.9 ps | 25, 86220db |
+| Port budgets | every partition port within its 1.0 budget in all four placements | 840 port rows in both modes, least spare 79.0 ps late and 15.7 ps early | 25, 86220db |
+| Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the block's workload run (0.6093 for a partition alone) | 25, 86220db |
+| Single-run rate | 0.95 values a cycle for a lone direct run | 1.014 at the block's ports, 1.000 at the partition's | 25, 86220db |
+| Partition cells | about 26,000 | 27,857 synthesized with `N_LANES` = 3 (22,267 with 2), 33,349 routed | 1, 2, 25 |
+| Top cells | about 15,000 | 21,352 synthesized, 42% over the estimate, 30,916 placed after routing | 25, 86220db |
+| SLVT share | at most 35% | 13.1% partition, 8.1% top, placed | own check, 25 |
+| Partition utilization | 56% | 56.3% routed (cells and memories over the core) | own check, 25 |
+| Channels | at most 10 um | partition 7.9 um widest; top: south strip 8.64 um, gap 9.768 um, north strip 8.862 um | own checks, 25 |
+| Top signals over a partition | none | no signal wire or via of the top over a partition | own check, 25 |
+| Ingress pin to stream-buffer write | at most 5 cycles | 3 registers to the south pair's banks, 4 to the north pair's (write on the 4th and 5th edge) | own check, 25 |
+| Lane request to SRAM address | one cycle | no register between any lane request flop and the bank pins | own check, 25 |
+| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | `rld_part` 0.43% both rails; `rld_top` 1.48% VDD, 2.06% VSS at the bump model; sum 1.91% VDD, 2.49% VSS | 25, 86220db |
+| Clock skew and insertion | port registers within 30 ps of their mean | `rld_part` 12.5 ps; `rld_top` 15.9 ps (sign-off); flat, every register within 19.3 ps of its level's mean, insertion 310 ps (top) and 328 to 335 ps (partitions) at SS | 25, 86220db |
+| Scan | 8 chains a partition, 4 at the top | 8 chains of 708 flops, 4 at the top, all 36 shifted end to end with `scan_en` driven by its rule | own check, 25 |
+| DRC and LVS | clean | clean at both levels (DRC on a sample of windows, LVS traced without a device deck) | 25, 86220db |
+| Four-state reset | no control output unknown after reset | none unknown, in the RTL and both placed netlists | own check, 25 |
+| Coverage | 90% of lines and branches | `rld_part` 99.6% and 99.6% on its own bench; `rld_top` 99.3% and 99.1% | 25, 86220db |
+| Mutants | 26 of 30, 14 of 20 in control, main bench alone | `rld_part` 26 of 30 and 19 of 20; `rld_top` 26 of 30 and 19 of 20 | 25, 86220db |
+| Outline (goal) | `rld_part` die at most 16,420 um2; `rld_top` at most 86,110 um2 (locked) and at most 81,500 um2 (release 1.1) | 16,416.5 um2 (92.124 x 178.2 um); 81,463.9 um2 (212.328 x 383.67 um) | 25, 86220db |
+| Partition unchanged | the views of release 1.0 | all ten hand-off views of `rld_part` equal the digests of a 1.0 build | own check, 25 |
+| Sign-off | SIGNOFF PASS at both levels under the release bars | `rld_part` SIGNOFF PASS, 29 checks; `rld_top` SIGNOFF PASS, 30 checks, the lock, record, goals and levels checks included at both | 25, 86220db |
 
-The block draws 217.6 mW on the workload at the typical corner (run 24),
+The block draws 217.6 mW on the workload at the typical corner (run 25),
 with each partition counted at the 49.7 mW of its own bench's workload, of
 which 39.3 mW is the memories. The runs, their records and the sign-off reports'
 excerpts are in [runs/](runs/index.rst).
@@ -151,7 +155,7 @@ partition's flow through global placement with its checks, equivalence of
 that netlist with the RTL, the floorplan check and its failing-input test, and
 `signoff --early` on both levels, the top's with the routed partition's views,
 for which CI also routes the partition. `.ci/run` runs it on a clean checkout
-with an empty HOME, in 11.1 minutes at commit 341b6c2 (release 1.0's records).
+with an empty HOME, in 10.5 minutes at commit 86220db.
 
 `make signoff` builds both levels to GDS from the sources (`make route-part`,
 `make abstract-part`, `make route-top`, with the ECO stage on each routed
