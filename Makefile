@@ -33,12 +33,12 @@ $(2)/synth.stamp: $(3) FORCE
 	@$(stamp) $$@ $(3) constraints/$(1).sdc tools/synth.tcl flow/kit.tcl --setting "boxes=$(4)"
 endef
 
-# one layout stage: $(call stage_rules,block,stage,input,script)
+# one layout stage: $(call stage_rules,block,stage,input,script,more inputs)
 define stage_rules
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call layout,$(1),$(3),$(4),$(BUILD)/$(1)/$(2))
 $(BUILD)/$(1)/$(2).stamp: $(3) $(STAGE_EXTRA_$(1)) FORCE
-	@$(stamp) $$@ $(3) $(4) $(FLOW_FILES) flow/$(1)/setup.tcl constraints/$(1).sdc $(STAGE_EXTRA_$(1))
+	@$(stamp) $$@ $(3) $(4) $(5) $(FLOW_FILES) flow/$(1)/setup.tcl constraints/$(1).sdc $(STAGE_EXTRA_$(1))
 endef
 
 # timing report and picture of a placed level: $(call report_rules,block,folder,extra LEF)
@@ -61,7 +61,8 @@ $(eval $(call stage_rules,rld_part,2_2_power,$(P)/2_1_floorplan.odb,flow/rld_par
 $(eval $(call stage_rules,rld_part,2_3_pins,$(P)/2_2_power.odb,flow/rld_part/pins.tcl))
 $(eval $(call stage_rules,rld_part,2_4_scan,$(P)/2_3_pins.odb,flow/scan_swap.tcl))
 $(eval $(call stage_rules,rld_part,3_1_global,$(P)/2_4_scan.odb,flow/rld_part/place.tcl))
-$(eval $(call stage_rules,rld_part,3_2_stitch,$(P)/3_1_global.odb,flow/scan_stitch.tcl))
+$(eval $(call stage_rules,rld_part,3_2_stitch,$(P)/3_1_global.odb,flow/scan_stitch.tcl,flow/spares.tcl \
+  flow/rld_part/spares.tcl))
 $(eval $(call stage_rules,rld_part,3_3_repair,$(P)/3_2_stitch.odb,flow/repair.tcl))
 $(eval $(call stage_rules,rld_part,3_4_detail,$(P)/3_3_repair.odb,flow/detail_place.tcl))
 
@@ -110,7 +111,8 @@ $(eval $(call stage_rules,rld_top,2_2_power,$(T)/2_1_floorplan.odb,flow/rld_top/
 $(eval $(call stage_rules,rld_top,2_3_pins,$(T)/2_2_power.odb,flow/rld_top/pins.tcl))
 $(eval $(call stage_rules,rld_top,2_4_scan,$(T)/2_3_pins.odb,flow/scan_swap.tcl))
 $(eval $(call stage_rules,rld_top,3_1_global,$(T)/2_4_scan.odb,flow/rld_top/place.tcl))
-$(eval $(call stage_rules,rld_top,3_2_stitch,$(T)/3_1_global.odb,flow/scan_stitch.tcl))
+$(eval $(call stage_rules,rld_top,3_2_stitch,$(T)/3_1_global.odb,flow/scan_stitch.tcl,flow/spares.tcl \
+  flow/rld_top/spares.tcl))
 $(eval $(call stage_rules,rld_top,3_3_repair,$(T)/3_2_stitch.odb,flow/repair.tcl))
 $(eval $(call stage_rules,rld_top,3_4_detail,$(T)/3_3_repair.odb,flow/detail_place.tcl))
 
@@ -130,7 +132,8 @@ CHECKS = build/signoff
 # The function checks need only the sources and run beside the flow, three jobs at a time: the flow's four threads,
 # the sign-off command's eight and a short job fit the machine's cores.
 CI_JOBS = 3
-CI_STEPS = ci-model ci-function ci-flow test-ci-checks equivalence-part check-floorplan test-check-floorplan ci-early
+CI_STEPS = ci-model ci-function ci-flow test-ci-checks equivalence-part check-floorplan test-check-floorplan ci-early \
+  check-spares-stitch test-check-spares
 .PHONY: ci ci-model ci-function ci-early
 ci:
 	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target $(CI_STEPS)
@@ -163,7 +166,7 @@ endef
 
 # the ECO stage repairs on the routed database what routing left, and routes and extracts again; a build that leaves
 # nothing to repair passes the database on unchanged
-$(eval $(call routed_stage_rules,rld_part,4_1_cts,$(P)/3_4_detail.odb,flow/rld_part/cts.tcl))
+$(eval $(call routed_stage_rules,rld_part,4_1_cts,$(P)/3_4_detail.odb,flow/rld_part/cts.tcl,flow/scan_restitch.tcl))
 $(eval $(call routed_stage_rules,rld_part,5_1_global_route,$(P)/4_1_cts.odb,flow/global_route.tcl))
 $(eval $(call routed_stage_rules,rld_part,5_2_route,$(P)/5_1_global_route.odb,flow/detail_route.tcl))
 $(eval $(call routed_stage_rules,rld_part,5_3_eco,$(P)/5_2_route.odb,flow/rld_part/eco.tcl,flow/eco.tcl))
@@ -201,6 +204,7 @@ $(P)/6_gds.stamp: $(P)/6_final.odb FORCE
 	@$(stamp) $@ $(P)/6_final.def flow/gds.py $(KIT_LYT) $(KIT_TECH_LEF) $(KIT_LEFS) $(KIT_GDS)
 
 include scripts/checks.mk
+include scripts/spares.mk
 include flow/rld_top/stages.mk
 include flow/rld_top/trials.mk
 include flow/handoff.mk

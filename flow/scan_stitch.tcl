@@ -1,5 +1,9 @@
 source flow/lib.tcl
 
+# spare groups first, so that their flops join the chains like every other scan flop
+source flow/$design/spares.tcl
+source flow/spares.tcl
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 

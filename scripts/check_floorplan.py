@@ -13,6 +13,7 @@ from pathlib import Path
 TARGET_UTILIZATION = 56.0
 UTILIZATION_BAND = 12.0
 ROUTED_BAND = 1.0
+SPARE_LIMIT = 56.8
 MAX_CHANNEL = 10.0
 MIN_LOGIC_WIDTH = 20.0
 SCAN_CHAINS = 8
@@ -103,15 +104,28 @@ class Layout:
 def check_utilization(layout, sizes, failures, report, routed=False):
     x0, y0, x1, y1 = layout.die
     core = (x1 - x0) * (y1 - y0)
-    used = 0.0
-    for component in layout.components.values():
+    areas = {"cells": 0.0, "memories": 0.0, "spares": 0.0}
+    for name, component in layout.components.items():
         master = component["master"]
         if master.startswith(("FILLER", "DECAP")):
             continue
         width, height = sizes.get(master, (0.0, 0.0))
-        used += width * height
-    utilization = 100.0 * used / core
-    report.append(f"utilization {utilization:.1f}% of {core:.0f} um2 (target {TARGET_UTILIZATION}% when routed)")
+        if name.startswith("spare_"):
+            areas["spares"] += width * height
+        elif master in MEMORIES:
+            areas["memories"] += width * height
+        else:
+            areas["cells"] += width * height
+    shares = {kind: 100.0 * area / core for kind, area in areas.items()}
+    utilization = shares["cells"] + shares["memories"]
+    total = utilization + shares["spares"]
+    report.append(f"utilization {total:.2f}% of {core:.0f} um2: cells {shares['cells']:.2f}%, memories "
+                  f"{shares['memories']:.2f}%, spares {shares['spares']:.2f}% (target {TARGET_UTILIZATION}% without "
+                  f"spares when routed, at most {SPARE_LIMIT}% with them)")
+
+    # total with spares, then cells and memories alone
+    if total > SPARE_LIMIT:
+        failures.append(f"utilization with spares {total:.2f}% is above the limit of {SPARE_LIMIT}%")
     if routed:
         if utilization > TARGET_UTILIZATION + ROUTED_BAND:
             failures.append(f"utilization {utilization:.1f}% is above the target of {TARGET_UTILIZATION}% by more "

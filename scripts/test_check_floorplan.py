@@ -49,6 +49,13 @@ def shrink_die(text):
     return re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", shrink, text, count=1)
 
 
+def add_spare_area(text):
+    lines = "".join(f"    - spare_fill_{index} BUFx24_ASAP7_75t_R + PLACED ( 40000 {270 * (index % 600)} ) N ;\n"
+                    for index in range(2000))
+    header = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    return f"{text[:header.start()]}COMPONENTS {int(header.group(1)) + 2000} ;\n{lines}{text[header.end():]}"
+
+
 LAYOUT_CASES = [
     ("macro orientation", turn_bank, "not mirrored (FN)"),
     ("pin side", pin_to_west, "not on the spine (east) edge"),
@@ -56,6 +63,7 @@ LAYOUT_CASES = [
     ("scan chain", cut_chain, "scan chain"),
     ("channel", widen_channel, "too narrow for logic"),
     ("utilization", shrink_die, "above the target"),
+    ("spare area", add_spare_area, "above the limit of 56.8%"),
 ]
 SETTING_CASES = [
     ("routing layers", ("signal_layers", "M2-M7"), "reaches above M6"),
