@@ -5,11 +5,10 @@ read_constraints constraints/$design.sdc
 # a route that has not closed in 40 minutes stops with its markers left, for the log and the report to show
 detailed_route -output_drc $output.drc.rpt -droute_time_limit 2400
 
-# repair on extracted wires, which read hold at the ports' registers up to 5 ps worse than the global routes did;
-# the margin of 10 ps covers the 4 ps by which sign-off read less than this flow, and flat timing, which reads a
-# block's hold some 5 ps worse again
+# repair on extracted wires, which read hold at the ports' registers up to 5 ps worse than the global routes did,
+# with the level's own margins (route_setup_margin, route_hold_margin)
 with_memory_hold_margin {
-  repair_on_routes 10 [list -ext_model_file $platform/rcx_patterns.rules]
+  repair_on_routes $route_setup_margin $route_hold_margin [list -ext_model_file $platform/rcx_patterns.rules]
 }
 
 # the router cures antennas itself; the kit's technology LEF states no antenna rules, so this count stays at zero

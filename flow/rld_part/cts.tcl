@@ -18,6 +18,10 @@ read_constraints constraints/$design.sdc
 estimate_parasitics -placement
 report_corners clock_tree
 
+# the chains ordered again by the tree's arrivals, ahead of hold repair
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
 # setup and hold at both corners
 with_memory_hold_margin {
   repair_design

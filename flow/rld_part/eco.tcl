@@ -1,5 +1,8 @@
-# the repair aims at the constraints alone: the routed flow already kept 10 ps of hold in hand
+# the last repair mends only what falls under the 10 ps of hold at FF that the flow aims at, at sign-off and flat;
+# the repair on routed wires already aimed at the level's own margin (route_hold_margin). This stage repairs with
+# the incremental global route, and at a margin of 14 ps it put 579 buffers for 28 endpoints that extraction
+# found under 14 ps. Setup aims at the constraints.
 set eco_setup_margin 0
-set eco_hold_margin 0
+set eco_hold_margin 10
 
 source flow/eco.tcl

@@ -29,6 +29,10 @@ read_constraints constraints/$design.sdc
 estimate_parasitics -placement
 report_corners clock_tree
 
+# the chains ordered again by the tree's arrivals, ahead of hold repair
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
 # setup and hold at both corners
 repair_design
 repair_timing -hold_margin 5

@@ -11,7 +11,7 @@ $(T)/$(1).stamp: $(2) $(TOP_VIEWS) FORCE
 	@$(stamp) $$@ $(2) $(3) $(4) $(TOP_ROUTE_FILES) $(TOP_VIEWS)
 endef
 
-$(eval $(call top_stage_rules,4_1_cts,$(T)/3_4_detail.odb,flow/rld_top/cts.tcl))
+$(eval $(call top_stage_rules,4_1_cts,$(T)/3_4_detail.odb,flow/rld_top/cts.tcl,flow/scan_restitch.tcl))
 $(eval $(call top_stage_rules,5_1_global_route,$(T)/4_1_cts.odb,flow/rld_top/global_route.tcl))
 $(eval $(call top_stage_rules,5_2_route,$(T)/5_1_global_route.odb,flow/detail_route.tcl))
 $(eval $(call top_stage_rules,5_3_eco,$(T)/5_2_route.odb,flow/rld_top/eco.tcl,flow/eco.tcl))
