@@ -6,7 +6,9 @@ Checks the top's DEF (placed or routed) with the partition's abstract:
 - the south strip, the north strip and the gap between the pairs at most 10 um each; the spine is reported;
 - ingress, reset, clock, ready and scan ports on the south edge, egress, status and the interrupt on the north edge;
 - no signal wire or via of the top over a partition, but where it meets a pin of the partition's abstract on that
-  pin's layer: each level is extracted alone, so a top wire over a partition is timed by no one.
+  pin's layer: each level is extracted alone, so a top wire over a partition is timed by no one;
+- no cell of the top in the gap beside the spine, where nothing connects to a pin of the gap; the cells that stand
+  in the strips beside the spine are reported with their distance from it (their area too, given the cells' LEFs).
 Any line of the DEF's nets that can't be read fails the check.
 """
 import argparse
@@ -18,6 +20,7 @@ MAX_CHANNEL = 10.0
 GRID = 0.192
 PARTITION = "rld_part"
 SOUTH = ("s_axis_", "scan_", "clk", "rst_n")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 NORTH = ("m_axis_", "stat_", "irq")
 
 
@@ -182,6 +185,7 @@ def main():
     parser.add_argument("--abstract", required=True, help="the partition's LEF abstract")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--routed", action="store_true", help="the DEF must hold routed signal wires")
+    parser.add_argument("--cell-lef", nargs="*", default=[], help="cell LEFs, for the area of cells outside the spine")
     args = parser.parse_args()
 
     abstract = Abstract(args.abstract)
@@ -226,6 +230,51 @@ def main():
                 failures.append(f"the {name} is {value:.3f} um, over {MAX_CHANNEL} um")
             if value < 0:
                 failures.append(f"the {name} is negative ({value:.3f} um): partitions overlap or leave the die")
+
+        sizes = {}
+        for path in args.cell_lef:
+            macro = None
+            for line in Path(path).read_text().splitlines():
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro:
+                    sizes[macro] = float(words[1]) * float(words[3])
+        outside = {"south strip": [], "north strip": [], "gap": []}
+        for match in re.finditer(r"- (\S+) (\S+)\s+\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", components):
+            name, master, x, y = match.groups()
+            if master == PARTITION or master.startswith(PHYSICAL):
+                continue
+            x, y = float(x) / scale, float(y) / scale
+            if west <= x < east:
+                continue
+            if y < min(box[1] for _, box, _, _ in partitions):
+                region = "south strip"
+            elif y >= max(box[3] for _, box, _, _ in partitions):
+                region = "north strip"
+            elif south_top <= y < north_bottom:
+                region = "gap"
+            else:
+                region = None
+            if region is None:
+                failures.append(f"cell {name} ({master}) stands over a partition")
+                continue
+            outside[region].append((name, master, west - x if x < west else x - east))
+        for region, cells in outside.items():
+            if not cells:
+                report.append(f"cells in the {region} beside the spine: none")
+                continue
+            area = sum(sizes.get(master, 0.0) for _, master, _ in cells)
+            unknown = sorted({master for _, master, _ in cells if master not in sizes})
+            if args.cell_lef and unknown:
+                failures.append(f"no size in the cell LEFs for {', '.join(unknown[:5])}")
+            report.append(f"cells in the {region} beside the spine: {len(cells)}"
+                          + (f", {area:.1f} um2" if args.cell_lef else "")
+                          + f", up to {max(distance for _, _, distance in cells):.1f} um from it")
+        for name, master, distance in outside["gap"][:10]:
+            failures.append(f"cell {name} ({master}) stands in the gap, {distance:.1f} um from the spine")
+        if len(outside["gap"]) > 10:
+            failures.append(f"and {len(outside['gap']) - 10} more cells in the gap")
 
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
     edges = {"south": 0, "north": 0}

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Show that check_top_floorplan.py passes a small top of the floorplan's shape and fails each broken copy of it,
 for the right reason: a gap or strip over 10 um, a top wire over a partition on M7 or past a pin on M4, a port on
-the wrong edge, an east partition left unmirrored and routing that can't be read."""
+the wrong edge, an east partition left unmirrored, a cell in the gap and routing that can't be read."""
 import re
 import subprocess
 import sys
@@ -103,6 +103,8 @@ CASES = [
     ("east partition unmirrored", lambda t: t.replace("- u_part2 rld_part + FIXED ( 120192 8640 ) FN",
                                                       "- u_part2 rld_part + FIXED ( 120192 8640 ) N"),
      "u_part2 is placed N, not FN"),
+    ("cell in the gap", lambda t: t.replace("END COMPONENTS", "- u_gap BUFx2_ASAP7_75t_R + PLACED ( 50004 190026 ) N ;\nEND COMPONENTS"),
+     "cell u_gap (BUFx2_ASAP7_75t_R) stands in the gap, 42.1 um from the spine"),
     ("unreadable routing", lambda t: t.replace("( * 100035 )", "( * 100035 7 8 )"), "routing can't be read"),
 ]
 

@@ -1,1 +1,67 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set spine_west [$die xMin]
+set spine_east [$die xMax]
+set strips_south [$die yMax]
+set strips_north [$die yMin]
+set gap_south [$die yMin]
+set gap_north [$die yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $middle_x} {
+    set spine_west [expr {max($spine_west, [$box xMax])}]
+  } else {
+    set spine_east [expr {min($spine_east, [$box xMin])}]
+  }
+  if {[$box yMax] <= $middle_y} {
+    set gap_south [expr {max($gap_south, [$box yMax])}]
+  } else {
+    set gap_north [expr {min($gap_north, [$box yMin])}]
+  }
+  set strips_south [expr {min($strips_south, [$box yMin])}]
+  set strips_north [expr {max($strips_north, [$box yMax])}]
+}
+
+# the gap between the pairs keeps its rows, and their taps and end caps, only within the spine, since nothing beside
+# the spine there connects to a pin of the gap. The rails stay, as the grid drew them.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] >= $gap_south && [$box yMax] <= $gap_north &&
+      ([$box xMax] <= $spine_west || [$box xMin] >= $spine_east)} {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      error "[$inst getName] stands in the gap before placement"
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $gap_south || [$box yMax] > $gap_north} continue
+  set spacing [$row getSpacing]
+  set first [expr {($spine_west - [$box xMin] + $spacing - 1) / $spacing}]
+  set sites [expr {($spine_east - [$box xMin]) / $spacing - $first}]
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set x [expr {[$box xMin] + $first * $spacing}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+}
+
+# the top's cells keep to the spine and to the strips' rows beside it, where what the spine can't take at the
+# placement density stands. The strips farther out are blocked softly, to global placement alone, so that the
+# legaliser can still give a clock or repair buffer a row there when the rows near the spine are full.
+set reach [expr {round($strip_reach * [$block getDbUnitsPerMicron])}]
+foreach {south north} [list [$die yMin] $strips_south $strips_north [$die yMax]] {
+  foreach {west east} [list [$die xMin] [expr {$spine_west - $reach}] [expr {$spine_east + $reach}] [$die xMax]] {
+    set blockage [odb::dbBlockage_create $block $west $south $east $north]
+    $blockage setSoft
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density

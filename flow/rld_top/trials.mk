@@ -2,9 +2,10 @@
 # route that may end with overflow, in a folder of its own, against the partition's views, and reports its overflow
 # by layer and region, the router's forecast of detailed routing by region, the density of the spine's rows, the
 # strips' and gap's track budgets against their use, and setup at the slow corner. The spine is the distance between
-# the partition columns, on their 0.192 um grid; a trial may also set the pitch of the edge pin rows.
+# the partition columns, on their 0.192 um grid; a trial may also set the pitch of the edge pin rows or the placement
+# density.
 TRIALS = $(BUILD)/rld_top_trials
-unexport SPINE_WIDTH EDGE_PIN_STRIDE
+unexport SPINE_WIDTH EDGE_PIN_STRIDE PLACE_DENSITY
 
 # one stage of a trial: $(call trial_stage,name,settings,stage,input,script,more inputs)
 define trial_stage
@@ -46,6 +47,9 @@ $(foreach width,40.164 32.1 28.068 24.036 20.004,$(eval $(call trial_rules,spine
 
 # the edge pin rows on every free track of both layers, against every second one
 $(eval $(call trial_rules,spine_28.068_stride1,28.068,EDGE_PIN_STRIDE=1))
+
+# the spine of the flow at the placement density of 1.1 and at a higher one than the flow's
+$(foreach density,0.55 0.65,$(eval $(call trial_rules,spine_28.068_density$(density),28.068,PLACE_DENSITY=$(density))))
 
 .PHONY: route-trials
 route-trials: $(foreach name,$(TRIAL_NAMES),$(TRIALS)/$(name)/trial.txt)
