@@ -8,19 +8,29 @@ HANDOFF_PART = $(addprefix $(H)/rld_part/rld_part,.gds .lef _SS.lib _TT.lib _FF.
   $(addsuffix .sdc,$(addprefix _,$(MODES))))
 HANDOFF_TOP = $(addprefix $(H)/rld_top/rld_top,.gds .v .spef $(addsuffix .sdc,$(addprefix _,$(MODES))))
 
-.PHONY: handoff flat-timing handoff-readback check-partition-views partition-digests
-handoff: $(HANDOFF_PART) $(HANDOFF_TOP) flat-timing handoff-readback check-partition-views
+.PHONY: handoff flat-timing handoff-readback check-partition-views partition-digests check-pins pin-digests
+handoff: $(HANDOFF_PART) $(HANDOFF_TOP) flat-timing handoff-readback check-partition-views check-pins
 	cp $(FLAT)/budgets.csv $(FLAT)/port_table.csv $(H)/rld_part/
 	ls -l $(H)/rld_part $(H)/rld_top
 
-# the partition is that of release 1.0: each of its hand-off views must have the digest that a build of 1.0 gives.
-# partition-digests writes the list from the views of the build at hand.
-PARTITION_DIGESTS = runs/partition_views_1.0.sha256
+# each of the partition's hand-off views must have the digest that the build of release 1.2 gives, which
+# partition-digests writes from the views of the build at hand
+PARTITION_DIGESTS = runs/partition_views_1.2.sha256
 check-partition-views: $(HANDOFF_PART)
 	cd $(H)/rld_part && sha256sum --strict -c $(abspath $(PARTITION_DIGESTS))
 partition-digests: $(HANDOFF_PART)
 	{ echo "# digests of the partition's hand-off views, written by make partition-digests"; \
 	  cd $(H)/rld_part && sha256sum $(notdir $(HANDOFF_PART)); } > $(PARTITION_DIGESTS)
+
+# every pin of both levels stays as release 1.1 placed it: the PINS sections of both routed DEF files and the
+# abstract's pins, whose antenna figures follow the partition's inside and are left out
+PIN_DIGESTS = runs/pins_1.1.sha256
+PIN_DIGEST_ARGS = --part-def $(P)/6_final.def --top-def $(T)/6_final.def --abstract $(P)/abstract/rld_part.lef
+check-pins: $(P)/6_final.odb $(T)/6_final.odb $(P)/abstract/rld_part.lef
+	scripts/pin_digests.py $(PIN_DIGEST_ARGS) --check $(PIN_DIGESTS)
+pin-digests: $(P)/6_final.odb $(T)/6_final.odb $(P)/abstract/rld_part.lef
+	scripts/pin_digests.py $(PIN_DIGEST_ARGS) --write $(PIN_DIGESTS) \
+	  --comment "digests of both levels' pins and of each pin alone, written by make pin-digests"
 
 # views that the flow already wrote
 $(H)/rld_part/rld_part.gds: $(P)/6_final.gds

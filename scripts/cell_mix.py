@@ -19,14 +19,16 @@ def main():
     text = open(args.netlist).read()
     flavors = collections.Counter()
     kinds = collections.Counter()
+    others = collections.Counter()
     for master, _ in INSTANCE.findall(text):
         if master in ("module", "input", "output", "wire", "assign"):
             continue
         match = FLAVOR.search(master)
         if not match:
-            kinds["macros"] += 1
+            others[master] += 1
             continue
         if master.startswith(PHYSICAL):
+            kinds["physical"] += 1
             continue
         flavors[match.group(1)] += 1
         if master.startswith(("DFF", "SDF")):
@@ -35,9 +37,14 @@ def main():
             kinds["clock gates"] += 1
 
     cells = sum(flavors.values())
-    slvt = 100.0 * flavors["SL"] / cells if cells else 0.0
+    if not cells:
+        sys.exit(f"no kit cells found in {args.netlist}")
+    slvt = 100.0 * flavors["SL"] / cells
     print(f"cells {cells}: LVT {flavors['L']}, RVT {flavors['R']}, SLVT {flavors['SL']} ({slvt:.1f}%); "
-          f"flops {kinds['flops']}, clock gates {kinds['clock gates']}, macros {kinds['macros']}")
+          f"flops {kinds['flops']}, clock gates {kinds['clock gates']}; fill, tap and decap cells "
+          f"{kinds['physical']} not counted")
+    print("memories and blocks: " + (", ".join(f"{master} {count}" for master, count in sorted(others.items()))
+                                     or "none"))
     if slvt > args.max_slvt:
         sys.exit(f"SLVT is {slvt:.1f}% of the cells, above {args.max_slvt}%")
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Trace every scan chain of a placed level from scan_out back to scan_in, then shift a random pattern through all
-chains at once in a gate-level simulation and check that each chain returns it after its own length, in the
-polarity that its inverting flops and inverters give."""
+"""Trace every scan chain of a level's netlist from scan_out back to scan_in and hold the level's own chains to
+lengths within one flop of each other, then shift a random pattern through all chains at once in a gate-level
+simulation and check that each chain returns it after its own length, in the polarity that its inverting flops and
+inverters give."""
 import argparse
 import os
 import random
@@ -80,7 +81,7 @@ class Tracer:
                 continue
             if len(inputs) != 1:
                 return flops, inversions, passed, f"passes {master} {instance.name} after {flops} flops"
-            if master.startswith("INV"):
+            if master.startswith(("INV", "CKINV")):
                 inversions += 1
             elif not master.startswith(("BUF", "HB")):
                 return flops, inversions, passed, f"passes {master} {instance.name}"
@@ -152,6 +153,9 @@ def main():
     parser.add_argument("--own-chains", type=int, default=4,
                         help="with a block, the level's own chains, which come first; each block's follow in the "
                              "order of the instance names")
+    parser.add_argument("--balance", type=int, default=1,
+                        help="largest difference in flops between the level's own chains")
+    parser.add_argument("--spare-prefix", default="spare_", help="start of the names of the spare flops")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and memory models for the simulation")
     parser.add_argument("--simulator", required=True, help="command that takes a top, a file list and plusargs")
@@ -209,8 +213,22 @@ def main():
         failures.append(f"{len(off_chains)} scan flops on no chain, first {off_chains[0]}")
     if plain_flops:
         failures.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0]}")
-    print(f"{module.name}: {chains} chains, {len(scan_flops)} scan flops of its own, "
+    spares = [name for name in scan_flops if name.lstrip("\\").startswith(args.spare_prefix)]
+    print(f"{module.name}: {chains} chains, {len(scan_flops)} scan flops of its own ({len(spares)} spare), "
           f"{len(on_chains)} of them stitched")
+
+    # the level's own chains must be balanced; those through a block are judged at the block's level
+    own = range(args.own_chains if block is not None else chains)
+    traced = [chain for chain in own if chain in expected]
+    if traced:
+        short = min(traced, key=lambda chain: expected[chain][0])
+        long = max(traced, key=lambda chain: expected[chain][0])
+        spread = expected[long][0] - expected[short][0]
+        lengths = " ".join(str(expected[chain][0]) if chain in expected else "-" for chain in own)
+        print(f"own chain lengths: {lengths} flops, {spread} apart (at most {args.balance})")
+        if spread > args.balance:
+            failures.append(f"chains unbalanced: chain {long} has {expected[long][0]} flops and chain {short} "
+                            f"{expected[short][0]}, {spread} apart")
 
     # shift simulation
     os.makedirs(args.work, exist_ok=True)
