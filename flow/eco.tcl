@@ -44,9 +44,54 @@ if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
 }
 set before [placement_record]
 
-# repair on the extracted wires; global routing follows each change
+# drivers of nets that break their slew limit, each sized up to at least twice its drive within its kind and
+# threshold, since one step left a long wire's slew over its limit after routing; false where one has no such drive
+# that the flow allows
+proc size_up_slew_drivers {} {
+  global dont_use
+  with_output_to_variable violators {report_check_types -max_slew -violators}
+  set sized 1
+  foreach line [split $violators \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+    set inst [get_cells -quiet -of_objects $driver]
+    set cell [expr {[llength $inst] == 1 ? [get_property $inst ref_name] : ""}]
+    if {![regexp {^(.*x)(\d+)f?_ASAP7_75t_(\w+)$} $cell -> kind drive flavor]} {
+      set sized 0
+      continue
+    }
+    set larger {}
+    foreach lib_cell [get_lib_cells -quiet "*/${kind}*_ASAP7_75t_$flavor"] {
+      set name [get_name $lib_cell]
+      set tail [string range $name [string length $kind] end]
+      if {![regexp "^(\\d+)f?_ASAP7_75t_$flavor\$" $tail -> other] || $other < 2 * $drive} continue
+      set allowed 1
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set allowed 0
+        }
+      }
+      if {$allowed} {
+        lappend larger [list $other $name]
+      }
+    }
+    if {![llength $larger]} {
+      set sized 0
+      continue
+    }
+    set choice [lindex [lsort -integer -index 0 $larger] 0 1]
+    replace_cell $inst $choice
+    puts "ECO sized [get_full_name $inst] from $cell to $choice for the slew at $pin_name"
+  }
+  return $sized
+}
+
+# repair on the extracted wires; global routing follows each change. A few broken slew limits are mended by sizing
+# up their drivers alone, since repair_design also rebuffers the nets into and over the partitions: at the top it
+# put 1,988 buffers on some 2,000 such nets for one slew miss and lost 75 ps of setup.
 global_route -start_incremental
-if {[dict get $found slew] || [dict get $found capacitance] || [dict get $found fanout]} {
+if {[dict get $found capacitance] || [dict get $found fanout] || [dict get $found slew] > 10 ||
+    ([dict get $found slew] && ![size_up_slew_drivers])} {
   repair_design
 }
 with_memory_hold_margin {

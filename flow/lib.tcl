@@ -63,6 +63,11 @@ proc read_constraints {file} {
     rename ::$query {}
     rename ::unchecked_$query ::$query
   }
+
+  # a level's bounds for its layout stages alone, which the delivered constraints and sign-off do not carry
+  if {[info exists ::layout_stage] && [file exists flow/$::design/stage_bounds.tcl]} {
+    source flow/$::design/stage_bounds.tcl
+  }
 }
 
 # track positions of a pin layer, in database units across its direction, that keep two pitches clear of supply wires

@@ -1,3 +1,5 @@
+# the layout stages add the level's own bounds to its constraints (see read_constraints)
+set ::layout_stage 1
 source flow/setup.tcl
 
 set output $::env(STAGE_OUTPUT)

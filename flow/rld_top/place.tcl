@@ -64,4 +64,57 @@ foreach {south north} [list [$die yMin] $strips_south $strips_north [$die yMax]]
   }
 }
 
+# the station S2 takes the ingress from S1, beside the south pair's ingress pins, to the north pair's. Placement
+# sees each of its registers between two nets of two pins, which are as long anywhere between the pins, and left
+# them near S1 with their whole way to the north pair after them, past that pair's port budgets. Each register is
+# held half-way between its bit's pins on the west pair while the cells are spread, and legalised after.
+proc partition_pin {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [[$iterm getMTerm] getName]
+    }
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set pin [partition_pin [$output getNet]]
+          if {$pin ne ""} {
+            return $pin
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $middle_x && [$box yMax] <= $middle_y} {
+    set south_west $inst
+  } elseif {[$box xMax] <= $middle_x} {
+    set north_west $inst
+  }
+}
+set spine_x [expr {($spine_west + $spine_east) / 2}]
+set station {}
+foreach inst [$block getInsts] {
+  if {![string match u_ingress.north_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [partition_pin [[$inst findITerm QN] getNet]]
+  if {$pin eq ""} {
+    error "[$inst getName] of the station S2 reaches no partition pin"
+  }
+  set south_box [[$south_west findITerm $pin] getBBox]
+  set north_box [[$north_west findITerm $pin] getBBox]
+  set y [expr {([$south_box yMin] + [$north_box yMin]) / 2}]
+  $inst setLocation [expr {$spine_x - [[$inst getMaster] getWidth] / 2}] [expr {$y - $y % [[$inst getMaster] getHeight]}]
+  $inst setPlacementStatus FIRM
+  lappend station $inst
+}
+puts "station S2: [llength $station] registers held half-way"
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+foreach inst $station {
+  $inst setPlacementStatus PLACED
+}

@@ -32,8 +32,9 @@ if {[info exists ::env(PLACE_DENSITY)]} {
 
 # margins of the repair on routed wires: in 1.1 the top's final FF hold in this flow (4.9 ps) equalled flat
 # timing's and detailed routing took up to 5 ps from the earlier repairs, so 14 ps here is to keep 10 ps flat. Without
-# a setup margin the repair spent 55 ps of setup on hold and on the edges of nets into the partitions.
-set route_setup_margin 30
+# a setup margin the repair spent 55 ps of setup on hold and on the edges of nets into the partitions. With 20 ps
+# it undoes a round that costs more, and the ECO stage then mends hold to its own aim.
+set route_setup_margin 20
 set route_hold_margin 14
 # the top's cells stand in the spine and, where it is full, in the strips up to strip_reach um beside it
 set strip_reach 24.0
