@@ -4,8 +4,10 @@ Leland-RLD design review
 The plan was reviewed before design work from the requirements and the plan
 alone. Each finding below was worked as a concrete case. The table gives the fix that the plan or the specification
 now carries and the test or run that covers it. A later review of the plan
-added the findings from R-12 on, and the review of the plan's section on the
-area of the top (release 1.1) added DR-12 to DR-15.
+added the findings from R-12 on, the review of the plan's section on the
+area of the top (release 1.1) added DR-12 to DR-15, and the review of its
+section on spare cells and the top's placement (release 1.2) added DR-16 to
+DR-18.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,43 @@ area of the top (release 1.1) added DR-12 to DR-15.
      - own check ``check-floorplan-top`` on the routed top, with its
        failing-input test (a gap of 12.072 um, a north strip of 11.022 um)
        in CI; run 24
+   * - DR-16
+     - A spare scan flop stitched into a chain with its data and scan enable
+       tied: tied low, it loads its constant in shift mode and every bit
+       upstream is lost, while a check that follows only the scan input and
+       output passes; tied high, it shifts in functional mode and a flop
+       taken later never loads its new data.
+     - high
+     - Only the data input is tied. The scan enable is ``scan_en`` and the
+       scan input comes from the chain, and the spares are created and
+       stitched in the stitch stage, so that repair buffers ``scan_en`` over
+       them.
+     - own check ``check-spares-part`` and ``check-spares-top`` on the routed
+       layouts (scan enable traced to ``scan_en``, flop on a chain, clock
+       ungated), with its failing-input test in CI, in which a spare flop's
+       scan enable tied low fails; the scan shift simulation through every
+       chain with the spares in it; run 26
+   * - DR-17
+     - The spine's rows hold about 9,200 um2, and at the placement density of
+       0.55 they took about 5,050 um2 of the top's 5,847 um2 in 1.1; the rest
+       stood in the strips and the gap, up to 66 um from the spine.
+     - high
+     - The gap keeps rows only within the spine, the strips beyond 24 um from
+       it are blocked softly to global placement, and the spine is placed at
+       0.60, each density run through the global-route trial stage.
+     - own check ``check-floorplan-top`` (no cell in the gap, with its
+       failing-input test in CI); the global-route trials at 0.55, 0.60 and
+       0.65, run 27; wire length, cells outside the spine, setup, hold and IR
+       against 1.1 in the record on spare cells, the top's placement and hold, run 26
+   * - DR-18
+     - The chains are stitched after global placement, before any clock tree
+       exists, so their order cannot follow the tree's branches; a restitch
+       after the tree would leave the shipped chains unchecked, since the scan
+       and reset checks read the netlists after detailed placement.
+     - medium
+     - Each chain is ordered again after the tree and before its hold repair,
+       in stretches of 32 flops by falling clock arrival, and the scan shift
+       simulation, the four-state reset check and the SLVT count read the
+       final netlists of both levels.
+     - own checks on the final netlists; the chain lengths and the worst scan
+       hold path at FF in the final timing reports, run 26

@@ -8,14 +8,55 @@ the partition ``rld_part`` are placed at the corners around a spine of
 at the north edge. The ports and their behaviour are specified in the
 Leland-RLD interface, and the design behind them in the Leland-RLD plan.
 
-This is release 1.1, commit 86220db. Both levels are signed off under the
-release bars in run 25, ``make release`` on a clean checkout of that commit.
-Its partition is that of release 1.0 (commit 65ff471): every hand-off view of
-``rld_part`` equals that of a 1.0 build, digest for digest, so the
-partition's figures below are those of 1.0's release run (run 21), which run
-25 repeated. The top's figures come from run 24, the routed 1.1 top with its
-sign-off, and run 25 repeated every one of them. Run numbers refer to the
-project's table of runs.
+This is release 1.2. Its partition and its top carry spare cells for a later
+change of function in metal alone, the top's cells stand in the spine, and
+both levels keep at least 10 ps of hold at FF. The RTL, the benches, the
+constraints, the corners, both outlines, the partitions' places and
+orientations and every pin of both levels are those of release 1.1 (commit
+86220db). The figures below come from run 26, the flow of 410bba4 with its
+own checks, hand-off views, flat timing and sign-off of both levels, unless a
+row names another run. Run numbers refer to the project's table of runs.
+
+Release 1.2 against 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Spare cells
+     - none
+     - 30 groups of 15 cells in the partition, 28 at the top (see Spare
+       cells)
+   * - Partition utilization, routed
+     - 56.3%
+     - 56.71%: cells 30.98%, memories 25.38%, spares 0.35%
+   * - Pins of both levels
+     - as placed in 1.1
+     - equal to 1.1's: the partition's DEF and abstract pins and the top's
+       DEF pins match the digests of a 1.1 build, pin by pin
+   * - Top cells outside the spine
+     - 761 um2, 360 um2 of them in the gap, up to 66 um from the spine
+     - 299 um2 in the strips, up to 23.2 um from the spine, none in the gap
+   * - Scan chains
+     - 708 flops a partition chain, 2,323 and 2,324 at the top
+     - 715 and 716, 2,337 and 2,338, with the spare flops
+   * - Hold at FF, flow's final figure
+     - partition 12.1 ps, top 4.9 ps
+     - partition 11.9 ps, top 12.4 ps
+   * - Flat timing
+     - setup +16.1 ps, hold +4.9 ps at FF
+     - setup +22.0 ps, hold +11.9 ps at FF
+   * - Port budgets, least spare
+     - 79.0 ps late, 15.7 ps early
+     - 188.9 ps late, 11.7 ps early
+
+The partition's layout and its hand-off views change, so a unit that holds
+1.1's partition views takes 1.2's, whose digests ``make handoff`` checks. The
+pins and the budgets do not change, so the top's wiring to a neighbour
+stays.
 
 Release 1.1 against 1.0
 -----------------------
@@ -91,36 +132,36 @@ arrival at the top's port registers.
      - FF
      - Run
    * - Insertion delay from ``clk``, mean of the top's 901 port registers
-     - 309.9 ps
-     - 205.3 ps
-     - 24
-   * - Mean of the port registers in the south half (308) and the north
-       half (593) of the die
-     - 308.4 and 310.7 ps
-     - 203.2 and 206.5 ps
-     - 24
+     - 303.0 ps
+     - 194.8 ps
+     - 26
+   * - Mean of the port registers in the south half (335) and the north
+       half (566) of the die
+     - 305.8 and 301.4 ps
+     - 197.8 and 193.0 ps
+     - 26
    * - Largest distance of a port register from the mean
-     - 16.8 ps
-     - 10.5 ps
-     - 24
+     - 13.6 ps
+     - 11.4 ps
+     - 26
    * - Latency at the clock pins of ``u_part0``, ``u_part1``, ``u_part2``,
        ``u_part3``
-     - 165.3, 164.9, 165.2, 164.8 ps
-     - 114.2, 112.5, 114.1, 112.3 ps
-     - 24
+     - 174.0, 168.4, 173.7, 168.5 ps
+     - 115.3, 110.1, 115.0, 110.2 ps
+     - 26
    * - Flat, mean arrival at the top's registers
-     - 309.9 ps
-     - 205.0 ps
-     - 24
+     - 307.4 ps
+     - 197.3 ps
+     - 26
    * - Flat, mean arrival at each partition's registers
-     - 328.4 to 334.5 ps
-     - 217.6 to 218.2 ps
-     - 24
+     - 336.3 to 343.3 ps
+     - 213.9 to 220.3 ps
+     - 26
 
 The port registers stay within the plan's 30 ps of their mean at both
-corners. In flat timing every register of the top lies within 19.3 ps of the
-top's mean and every partition register within 13.7 ps of its partition's
-mean (run 24).
+corners. In flat timing every register of the top lies within 18.0 ps of the
+top's mean and every partition register within 21.4 ps of its partition's
+mean at SS (run 26).
 
 Reset
 -----
@@ -150,7 +191,8 @@ by side with nothing routed across those edges. VDD and VSS reach both of
 these edges on M1, M2, M6 and M8, where the rails and straps end, and the
 shapes on the east edge lie at the same heights and on the same nets as those
 on the west edge. Neighbours in R0 or MY therefore meet shapes of their own
-net. The pins below are counted on the routed top of run 24.
+net. The pins below, those of release 1.1, are counted on the routed top of
+run 24, and every pin of run 26 equals them.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +226,8 @@ The budgets below are the delay that the outside may use, counted from the
 mean clock arrival at the top's port registers. Every input is driven by a
 BUFx4_ASAP7_75t_R and every output loads 5 fF. The early budget of every port
 is 0 ps. With these budgets the top's worst slack, port paths included, is
-80.2 ps for setup and 7.3 ps for hold over both modes and every corner
-(run 24).
+88.6 ps for setup and 12.2 ps for hold over both modes and every corner
+(run 26).
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +283,9 @@ is 0 ps. With these budgets the top's worst slack, port paths included, is
 The partition's own port budgets, which the one partition netlist meets in
 all four placements, are set out in the Leland-RLD plan, section Budgets, and
 delivered as ``budgets.csv`` with the flat slack of every port in
-``port_table.csv``. The budgets are those of release 1.0, and in run 24 the
-least spare budget over all 840 port rows was 79.0 ps late and 15.7 ps early
-(120.3 and 17.7 ps in run 21).
+``port_table.csv``. The budgets are those of release 1.0, and in run 26 the
+least spare budget over all 840 port rows was 188.9 ps late and 11.7 ps early
+(79.0 and 15.7 ps in 1.1, run 24).
 
 Layers
 ------
@@ -251,7 +293,7 @@ Layers
 The partitions route signals up to M6 and the top up to M7 in its own area
 only: M7 over each partition is an obstruction to the top's router, between
 the supply straps, and the top's floorplan check finds no signal wire or via
-of the top over a partition (run 24). Each level is extracted alone, so a top
+of the top over a partition (run 26). Each level is extracted alone, so a top
 wire over a partition would couple to the partition's M6 wires unseen by
 either level's parasitics, its timing views or flat timing. A unit that
 places the block must likewise keep its own wiring off the partitions, or
@@ -260,10 +302,10 @@ time that coupling itself. M8 and M9 carry power only.
 Power and IR drop
 -----------------
 
-On the testbench's workload at the typical corner the block draws 217.6 mW
-(run 24; 215.8 mW in 1.0). Each partition counts with the 49.7 mW of its own testbench's
-workload, of which 39.3 mW is its nine memories, so the four partitions
-account for 199.0 mW of the block's figure. The partition's own workload run
+On the testbench's workload at the typical corner the block draws 218.5 mW
+(run 26; 217.6 mW in 1.1). Each partition counts with the 49.8 mW of its own
+testbench's workload, of which 39.3 mW is its nine memories, so the four
+partitions account for 199.2 mW of the block's figure. The partition's own workload run
 has the ingress to itself, so its figure lies above a partition's share of
 the block's workload (47.6 mW in run 17). Both are estimates, because the
 memories' power rests on their typical-only views and the specification's
@@ -295,27 +337,28 @@ must stay within its 2.2%.
      - 0.8%
      - 0.43%
      - 0.43%
-     - 21
+     - 26
    * - ``rld_top``
      - the bump model
      - 2.2%
-     - 1.48%
-     - 2.06%
-     - 24
+     - 1.58%
+     - 2.17%
+     - 26
    * - both levels
      -
      - 3%
-     - 1.91%
-     - 2.49%
-     - 21, 24
+     - 2.01%
+     - 2.60%
+     - 26
 
 Every drop in this table is an estimate, because it rests on the memories'
-typical-only views. On the 1.1 die the top's drop is higher than on 1.0's
-(1.06% and 1.65%): the worst point is at the north edge over the spine,
-where the egress logic draws its current into a narrower spine with fewer of
-the top's straps over it, 27 um north of the last row of VSS bumps. The VSS
-drop leaves 0.14 points of the top's share; a bump map with fewer bumps near
-the north edge than this model must be checked against it.
+typical-only views. The top's worst VSS point is at (108.5, 383.4) um, at the
+north edge over the spine, where the egress logic draws its current, 27 um
+north of the last row of VSS bumps. It was 1.65% on 1.0's die and 2.06% in
+1.1; in 1.2 the cells that stood in the strips and the gap stand in the spine,
+and the drop is 2.17%, which leaves 0.03 points of the top's share. A bump map
+with fewer bumps near the north edge than this model must be checked against
+it.
 
 Scan
 ----
@@ -324,8 +367,10 @@ The block has full scan, with four chains at the top and eight in each
 partition, shifted at 10 ns. ``scan_en`` selects shift and must be 0 in
 functional operation. Bits 0 to 3 of ``scan_in`` and ``scan_out`` are the
 top's chains, and bits ``8p+4`` to ``8p+11`` are chains 0 to 7 of
-``u_part<p>``. The chains are stitched by location in the layout flow. Their
-lengths in run 24, the same as in 1.0, are given below.
+``u_part<p>``. The chains are stitched by location in the layout flow, with
+the spare flops in them, and ordered again once the clock tree is built, in
+stretches of 32 flops by falling clock arrival, so that few shift paths
+capture later than they launch. Their lengths in run 26 are given below.
 
 .. list-table::
    :header-rows: 1
@@ -336,15 +381,19 @@ lengths in run 24, the same as in 1.0, are given below.
      - Output inverted
    * - 0 to 2
      - top
-     - 2,323
+     - 2,337
      - yes
    * - 3
      - top
-     - 2,324
+     - 2,338
      - no
-   * - ``8p+4`` to ``8p+11``
+   * - ``8p+4``, ``8p+6``, ``8p+8``, ``8p+10``
      - partition ``p``
-     - 708
+     - 715
+     - yes
+   * - ``8p+5``, ``8p+7``, ``8p+9``, ``8p+11``
+     - partition ``p``
+     - 716
      - no
 
 The scan flops have an inverted output only, so each flop inverts the bit
@@ -366,6 +415,54 @@ layout flow times ``scan_en`` to this rule with a multicycle path of ten
 periods, and both sign-off modes hold it constant, so a faster change is not
 timed anywhere.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later change of function in metal alone.
+A group holds 15 cells of the regular threshold: one each of ``NAND2x1``,
+``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``,
+``BUFx2`` and ``BUFx4``, two ``INVx1``, two ``SDFHx1`` scan flops and one each
+of ``TIELOx1`` and ``TIEHIx1``. The plan gives the reason for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Places
+     - Reach
+   * - ``rld_part``
+     - 30 (450 cells, 58.2 um2)
+     - a grid of 3 columns and 10 rows over the standard-cell area, between
+       the second memory column's halo and the spine edge
+     - every register within 13.4 um of a group's centre
+   * - ``rld_top``
+     - 28 (420 cells, 54.3 um2)
+     - 24 along the middle of the spine, 15.99 um apart, and two beside each
+       end, 10 um out into the strips
+     - every register within 15.3 um of a group's centre
+
+Cells are named ``spare_<g>_<role>``, with the roles ``nand2``, ``nor2``,
+``inv0``, ``inv1``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``,
+``buf0``, ``buf1``, ``flop0``, ``flop1``, ``tie_low`` and ``tie_high``, and
+each group's ties drive the nets ``spare_<g>_low`` and ``spare_<g>_high``.
+The inputs of ``nand2``, ``aoi21`` and ``aoi22`` are on the high tie, the
+other gates' inputs and the flops' data inputs on the low tie, and every
+gate's output is open. Gates and ties are dont_touch in the databases. The
+spare flops stand fixed, are clocked from the tree's ungated branch like any
+register, take ``scan_en`` on their scan enable and lie in the chains (see
+Scan), so a flop taken by a change keeps its clock and its place in the chain
+and needs only its data input and its output wired.
+
+A change takes a spare by moving its inputs off the tie net onto the nets it
+needs and wiring its output to its loads. The partition's change uses M1 to
+M6 and the top's M1 to M7, and the base layers stay. The spares serve a
+change of a few gates and registers near a group. They cannot serve a change
+that needs a long new path (several buffers in a row, for example into an
+SRAM input across the partition), a new clock gate, a register on a gated
+clock or a cell that no group holds, and such a change needs new base layers.
+A change in a partition is made once and reaches all four instances.
+
 What sign-off left out
 ----------------------
 
@@ -376,25 +473,25 @@ What sign-off left out
      - Left out or estimated
      - Run
    * - DRC
-     - The deck ran on a sample of windows, 36 of the partition's 180
-       (run 21) and 172 of the top's 858 (run 24). Markers in rules that
-       stock ASAP7 blocks also break (16,366 in 11 rules in the partition,
-       125,907 in 14 rules at the top) are not judged.
-     - 21, 24
+     - The deck ran on a sample of windows, 36 of the partition's 180 and
+       172 of the top's 858. Markers in rules that stock ASAP7 blocks also
+       break (16,871 in 11 rules in the partition, 133,858 in 15 rules at the
+       top) are not judged.
+     - 26
    * - LVS
      - ASAP7 has no device deck, so the GDS's metal and vias were traced to
        the cells' pins and no device was extracted. The top traced the
        partitions to their pins only.
-     - 21, 24
+     - 26
    * - DRC and LVS
      - The SRAMs have no layout and were taken as their LEF pins.
-     - 21, 24
+     - 26
    * - RTL comparison
-     - 24 of the partition's 18,170 compare points and 5 of the top's 29,581
+     - 24 of the partition's 18,216 compare points and 5 of the top's 29,633
        rest on 64 random runs of 20,000 cycles rather than a proof. The
        comparison runs with ``scan_en`` at 0, and the chains are covered by
        the shift simulation through every chain.
-     - 21, 24
+     - 26
    * - SRAM views
      - Typical only, so power, IR drop and the memories' timing are
        estimates.
@@ -402,7 +499,7 @@ What sign-off left out
    * - Power
      - The activity comes from a simulation without cell delays, so glitch
        power is left out.
-     - 21, 24
+     - 26
 
 Hand-off views
 --------------
@@ -452,9 +549,12 @@ typical-only views and are estimates.
 
 ``make handoff`` reads each view back once in the tool that uses it, from
 ``build/handoff/``, and fails if a read fails or disagrees. It also compares
-the ten views of ``rld_part`` with the digests of a build of release 1.0 and
-fails on any difference, so the partition delivered with 1.1 is that of
-1.0.
+the ten views of ``rld_part`` with the digests of the release 1.2 build
+(``make partition-digests`` writes the list), and every pin of both levels
+with the digests of a 1.1 build (``make pin-digests``): the PINS sections of
+both routed DEF files and the abstract's pins, without the antenna figures,
+which follow the partition's inside. It fails on any difference and names
+the pin.
 
 .. list-table::
    :header-rows: 1
@@ -497,9 +597,15 @@ partition's SPEF under its instance, and times the block in each mode at the
 slow and fast corners with the top's written constraints and the memories'
 10% derate. It fails on negative slack, on a register more than 30 ps from
 its level's mean clock arrival, and on any partition port whose outside uses
-more than its budget in any placement. In run 24 flat setup is +16.1 ps at SS
-and flat hold +4.9 ps at FF (+17.9 ps at SS) in functional mode, shift setup
-+7.28 ns, and every port lies within its 1.0 budget in all four placements.
-The worst flat hold is the top's own scan path (a FIFO counter's output into
-a skid register's scan input) that sign-off reports as its worst at the top,
-+7.3 ps there with its own extraction.
+more than its budget in any placement. In run 26 flat setup is +22.0 ps at SS
+and flat hold +11.9 ps at FF (+25.7 ps at SS) in functional mode, shift setup
++7.48 ns, and every port lies within its 1.0 budget in all four placements,
+the least spare 188.9 ps late and 11.7 ps early. The worst flat hold lies
+inside the partitions, as in the partition's own timing.
+
+The top's flow keeps the budgets itself: the partition's timing views carry
+the time that its inside needs, not the budgets, so its layout stages bound
+every path between a top register and a partition pin to the pin's budget
+less 40 ps, and the path through a partition's scan output to the port to
+560 ps. These bounds stay in the flow; the delivered constraints do not
+carry them.

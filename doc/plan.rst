@@ -256,6 +256,17 @@ track of M5 and M7 and centred on the clock. The top routes signals up to M7
 in its own area only: M7 over each partition is an obstruction to its router,
 since each level is extracted alone.
 
+The top's cells stand in the spine. At the placement density of 0.55 the
+spine's rows took about 5,050 um2 of the top's 5,850 um2 in release 1.1, and
+the rest spread into the strips and the gap, up to 66 um from the spine, where
+their nets made 16% of the top's wire. In release 1.2 the gap keeps its rows
+only within the spine, since nothing beside the spine there connects to a pin
+of the gap, the strips' rows farther than 24 um from the spine are blocked
+softly to global placement, so that a clock or repair buffer can still be put
+there, and the spine is placed at a density of 0.60, which the global-route
+trials of the flow route with no overflow and no forecast violation (see the
+runs' record on spare cells, the top's placement and hold).
+
 Clock
 -----
 
@@ -287,6 +298,74 @@ enables off while ``scan_en`` is high, and every clock gate passes the clock
 while it is high. The layout flow's constraints leave ``scan_en`` free, so
 that shift paths are timed and repaired; the sign-off modes hold it by case
 analysis.
+
+Once the top's and the partition's trees are built, and before their hold
+repair, each chain keeps its flops and its ends but is ordered again in
+stretches of 32 consecutive flops by falling clock arrival. A shift path
+within a stretch then never captures later than it launches, and only the
+path into each stretch keeps a skew to repair. The order by location alone
+joined registers on distant branches of the tree, behind different clock
+gates, and left 7.3 ps of hold at FF at the top in release 1.1.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a change of a few gates and
+registers can be made in metal alone. Each group holds 15 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Cell
+     - Reason
+   * - 1 each
+     - ``NAND2x1``, ``NOR2x1``
+     - the basic inverting gates, from which any small function is built
+   * - 2
+     - ``INVx1``
+     - the netlists' most used cell at both levels
+   * - 1 each
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - the kit's inverting complex gates of three and four inputs that the
+       flow allows; with an inverter each gives one of the netlists' ``AO21``,
+       ``AO22``, ``OA21`` and ``OA22`` gates
+   * - 1
+     - ``XOR2x2``
+     - parity and compare, the drive that the partition's netlist uses
+   * - 1 each
+     - ``BUFx2``, ``BUFx4``
+     - the buffers that both final netlists use most, for hold padding and a
+       longer wire; the flow's dont_use list bars the kit's delay cells
+   * - 2
+     - ``SDFHx1``
+     - the design's scan flop, most used at both levels
+   * - 1 each
+     - ``TIELOx1``, ``TIEHIx1``
+     - the constants that hold the spare inputs, and that a change can take
+
+Every cell is of the regular threshold (R), the one that both netlists use
+most. The partition's 30 groups stand on a grid of 3 columns and 10 rows over
+its standard-cell area, which lies between the second memory column's halo
+and the spine edge over the whole height (60.7 x 178.2 um), so every register
+has a group within about 14 um. The top's 28 groups stand 24 along the middle
+of the spine, 16 um apart, and two beside each end, 10 um out into the
+strips: at the north end for the egress merge, status and ``irq``, and at the
+south end for the ingress steering and the configuration. Every register of
+the top then has a group within about 16 um. The spares take 58 um2 of the
+partition's core (0.35%).
+
+A spare gate's inputs are tied, the NAND2 and the AOI gates' to the high tie
+and the others' to the low tie, and its output is open. Gates and ties are
+marked dont_touch, so that repair and the ECO stage leave them alone. The
+spare flops stand fixed but are not dont_touch, since a dont_touch flop stops
+the tree builder. They are ordinary sinks of the tree on its ungated branch,
+their data input is tied low, their scan enable is ``scan_en`` and their scan
+input comes from the chain, so they shift in shift mode like every other scan
+flop. The spares are created and the chains stitched in one stage, after the
+first global placement, so that the repair that follows buffers ``scan_en``
+over the spare flops too, and the chains keep their counts and stay balanced
+within one flop.
 
 Budgets
 -------
@@ -334,6 +413,20 @@ budgets were then set as follows, each met by the one partition netlist.
      - both
      - 566
      - 0
+
+The partition's timing views carry the time that its inside needs, not these
+budgets, so the top's flow would keep the budgets only by chance. Release 1.2
+found three ways to lose them: the station S2 between two nets of two pins
+each, which placement left beside S1 with its whole way to the north pair
+after it; the north pair's scan outputs, which no functional timing sees; and
+the ingress credit counters, which stand at the south end of the spine, beside
+``s_axis_tready``, and took the north pair's credit returns across the die.
+The top's layout stages therefore bound every path between a top register and
+a partition pin to the pin's budget less 40 ps, read from the partition's own
+constraints, and the path from a partition's clock pin through its scan output
+to the port to 560 ps. The station S2 is held half-way between each bit's pins
+on the west pair while the cells are spread. The delivered constraints and
+sign-off's are unchanged, and flat timing judges the budgets.
 
 In functional mode ``scan_en`` is 0, so every scan flop takes its data input
 and ``scan_in`` reaches no register. Its setup check is then false at both

@@ -300,3 +300,25 @@ cause and the fix of each run that decided something.
      - 33,349 / 30,916
      - 5,016 / 5,847
      - Area of the top
+   * - 26
+     - both levels
+     - 410bba4 to GDS with the spare cells, own checks on the final netlists, hand-off views, flat timing and sign-off of both levels (SIGNOFF PASS)
+     - +29.4 / +88.6
+     - 0
+     - +11.9 / +12.2 (FF)
+     - 0 after detailed routing
+     - 0
+     - 33,900 / 32,114
+     - 5,085 / 6,012
+     - Spare cells, the top's placement and hold
+   * - 27
+     - rld_top
+     - global-route trials from 410bba4 at the spine of 28.068 um, placement densities of 0.55, 0.60 and 0.65
+     - +19.5 / +37.3 / +41.8
+     - -1,166.0 / -355.4 / -13.1
+     - -5.3 / -3.6 / -6.2 (FF)
+     - 0 / 0 / 0
+     - forecast 0 / 0 / 0
+     - 
+     - 
+     - Spare cells, the top's placement and hold
