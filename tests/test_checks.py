@@ -109,6 +109,10 @@ def cut_scan_input(text):
     return set_pin(text, names[len(names) // 2], "SI", "1'b0")
 
 
+def tie_spare_scan_enable(text):
+    return set_pin(text, "spare_0_flop0", "SE", "1'b0")
+
+
 def stop_scan_clock(text):
     names = flop_names(text, "")
     return set_pin(text, names[len(names) // 3], "CLK", "1'b0")
@@ -259,6 +263,7 @@ def main():
         ("lane request re-registered", lane, "part", registered_request, "only through another register"),
         ("scan input tied off", scan_part, "part", cut_scan_input, "has no driver"),
         ("scan flop clock stopped", scan_part, "part", stop_scan_clock, "unknown bits"),
+        ("spare flop scan enable tied low", scan_part, "part", tie_spare_scan_enable, "wrong and"),
         ("clock gate test enable tied off", scan_part, "part", clock_gate_test_off, "unknown bits"),
         ("scan flop moved to another chain", scan_part, "part", move_scan_flop(args.part, "rld_part", args.lef),
          "chains unbalanced"),
