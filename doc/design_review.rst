@@ -201,7 +201,9 @@ DR-18.
        layouts (scan enable traced to ``scan_en``, flop on a chain, clock
        ungated), with its failing-input test in CI, in which a spare flop's
        scan enable tied low fails; the scan shift simulation through every
-       chain with the spares in it; run 26
+       chain with the spares in it, and its failing-input test
+       (``test-own-checks``), in which a final partition with a spare flop's
+       scan enable tied low fails; run 26
    * - DR-17
      - The spine's rows hold about 9,200 um2, and at the placement density of
        0.55 they took about 5,050 um2 of the top's 5,847 um2 in 1.1; the rest

@@ -13,9 +13,11 @@ change of function in metal alone, the top's cells stand in the spine, and
 both levels keep at least 10 ps of hold at FF. The RTL, the benches, the
 constraints, the corners, both outlines, the partitions' places and
 orientations and every pin of both levels are those of release 1.1 (commit
-86220db). The figures below come from run 26, the flow of 410bba4 with its
-own checks, hand-off views, flat timing and sign-off of both levels, unless a
-row names another run. Run numbers refer to the project's table of runs.
+86220db). Release 1.2 is commit 91984a9, signed off under the release bars in
+run 28, ``make release`` on a clean checkout of it. The figures below come
+from run 26, the flow of 410bba4 with its own checks, hand-off views, flat
+timing and sign-off of both levels, which run 28 repeated in every figure,
+unless a row names another run. Run numbers refer to the project's table of runs.
 
 Release 1.2 against 1.1
 -----------------------
@@ -43,6 +45,9 @@ Release 1.2 against 1.1
    * - Scan chains
      - 708 flops a partition chain, 2,323 and 2,324 at the top
      - 715 and 716, 2,337 and 2,338, with the spare flops
+   * - Hold at FF, sign-off, both modes
+     - partition 12.0 ps, top 7.3 ps
+     - partition 11.9 ps, top 12.2 ps
    * - Hold at FF, flow's final figure
      - partition 12.1 ps, top 4.9 ps
      - partition 11.9 ps, top 12.4 ps
@@ -53,8 +58,11 @@ Release 1.2 against 1.1
      - 79.0 ps late, 15.7 ps early
      - 188.9 ps late, 11.7 ps early
 
-The partition's layout and its hand-off views change, so a unit that holds
-1.1's partition views takes 1.2's, whose digests ``make handoff`` checks. The
+The last repair of each level keeps at least 10 ps of hold at FF, so that a
+later change in metal, which can add no buffer but a spare, starts from that
+margin. The partition's layout and its hand-off views change, so a unit that
+holds 1.1's partition views takes 1.2's, whose digests ``make handoff``
+checks. The
 pins and the budgets do not change, so the top's wiring to a neighbour
 stays.
 

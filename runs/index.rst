@@ -322,3 +322,14 @@ cause and the fix of each run that decided something.
      - 
      - 
      - Spare cells, the top's placement and hold
+   * - 28
+     - both levels
+     - ``make release`` from a clean checkout of 91984a9 (release 1.2): both levels SIGNOFF PASS under the release bars
+     - +29.4 / +88.6
+     - 0
+     - +11.9 / +12.2 (FF)
+     - 0 after detailed routing
+     - 0
+     - 33,900 / 32,114
+     - 5,085 / 6,012
+     - Spare cells, the top's placement and hold

@@ -217,6 +217,29 @@ partition and 2,337 and 2,338 at the top, every chain returned its pattern;
 no control output unknown after reset at either level; SLVT 10.4% of the
 partition's cells and 14.5% of the top's.
 
+Release run (run 28)
+--------------------
+
+Run 28 is ``make release`` on a clean checkout of 91984a9 beside the locked
+files, with an empty build folder; it took 104 minutes. Both levels were built
+from the sources to GDS, and all 26 DEF files of both levels equal run 26's. The own checks on the final
+netlists, the spare checks, the top's floorplan check, flat timing (every
+port within its budget, least spare 188.9 ps late and 11.7 ps early), the pin
+and view digests, the read-back of every hand-off view and the IR sum passed,
+and the sign-off command gave:
+
+.. code-block:: text
+
+  SIGNOFF PASS rld_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS rld_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  IR SUM VDD: 0.430 (rld_part) + 1.577 (rld_top) = 2.006 % of the supply, at most 3: pass
+  IR SUM VSS: 0.430 (rld_part) + 2.174 (rld_top) = 2.604 % of the supply, at most 3: pass
+
+Every sign-off figure repeated run 26's, so the README and the integration
+notes, which took their figures from run 26, stand for the release. The
+continuous-integration run (``.ci/run``) on a clean checkout of 91984a9 with
+an empty HOME passed in 647 s, while the release run shared the machine.
+
 Open
 ----
 

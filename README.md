@@ -25,10 +25,10 @@ top's wires off the partitions. It is drawn by `make route-top`
 |---|---|---|---|
 | 1.0 | 65ff471 | 224.424 x 383.67 um, 86,104.8 um2 | first release: both levels signed off under the release bars (run 21) |
 | 1.1 | 86220db | 212.328 x 383.67 um, 81,463.9 um2 | the top's area recovered from the spine; the partition, the RTL, the benches, the ports and their budgets unchanged (run 25) |
-| 1.2 | this state of the repository | 212.328 x 383.67 um, 81,463.9 um2 | spare cells at both levels, the top's cells out of the gap, 10 ps of hold at FF; the RTL, the benches, the constraints, both outlines and every pin unchanged |
+| 1.2 | 91984a9 | 212.328 x 383.67 um, 81,463.9 um2 | spare cells at both levels, the top's cells out of the gap, 10 ps of hold at FF; the RTL, the benches, the constraints, both outlines and every pin unchanged (run 28) |
 
 Each release is named by its commit; the repository holds no release tags.
-Releases 1.0 and 1.1 stay buildable from their commits with `make release`.
+Releases 1.0 and 1.1 build from their commits with `make release` (runs 21 and 25).
 
 Release 1.2 prepares the block for a change of function in metal alone. The
 stitch stage builds groups of 15 spare cells (NAND2, NOR2, two inverters,
@@ -64,16 +64,20 @@ budgets and the route.
 
 ## Status
 
-**Release 1.2** is this state of the repository. Run 26 built both levels
-from the sources to GDS with the flow of 410bba4, and the sign-off command
-gave SIGNOFF PASS on `rld_part` and on `rld_top` with the lock, goal and
-levels checks, and wrote its figures to `runs/signoff.csv`. Both layouts carry
-their spare cells, the pins of both levels equal 1.1's digest for digest, no
-cell of the top stands in the gap, flat timing meets setup and hold in both
-modes with every partition port within its 1.0 budget in all four
-placements, hold at FF is at least 10 ps at each level and flat, every own
-check on the final netlists and the sum of both levels' IR drop pass, and
-every hand-off view was built and read back. `signoff/pending` is empty.
+**Release 1.2** is commit 91984a9. Run 28 is `make release` on a clean
+checkout of it, beside the locked files and with an empty build folder: both
+levels were built from the sources to GDS with their spare cells, and the
+sign-off command gave SIGNOFF PASS on `rld_part` and on `rld_top` under the
+release bars, the lock, record, goal and levels checks included. The pins of
+both levels equal 1.1's digest for digest, no cell of the top stands in the
+gap, flat timing meets setup and hold in both modes with every partition port
+within its 1.0 budget in all four placements, hold at FF is at least 10 ps at
+each level and flat, every own check on the final netlists and the sum of
+both levels' IR drop pass, and every hand-off view was built and read back.
+`signoff/pending` is empty. Run 28 repeated the figures of run 26, from which
+the release commit's own README took them; the commits after 91984a9 add the
+release run's records and a failing-input case of the own checks, and change
+no input of the build.
 
 Open, and listed in the records: DRC ran on a sample of windows and LVS traced
 metal without a device deck, a few RTL compare points rest on random
@@ -86,40 +90,40 @@ stated bound.
 
 ## Targets and results
 
-Figures come from run 26, the flow of 410bba4 with the sign-off of both
-levels, unless the row says otherwise. Every figure that rests on the SRAMs'
+Figures come from run 28, the release run at commit 91984a9, which repeated
+run 26's at 410bba4, unless the row says otherwise. Every figure that rests on the SRAMs'
 typical-only Liberty views (power, IR drop, the macros' timing) is an
 estimate.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +29.4 ps; `rld_top` +88.6 ps with the partitions' views; flat +22.0 ps | 26, 410bba4 |
-| Hold at SS, TT and FF | no negative slack; 10 ps at FF (the project's aim for release 1.2) | `rld_part` +11.9 ps at FF, +19.0 ps at TT, +30.6 ps at SS; `rld_top` +12.2 ps at FF, +17.8 ps at TT, +25.4 ps at SS; flat +11.9 ps at FF, +25.7 ps at SS | 26, 410bba4 |
-| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.19 ns, hold +11.9 ps; `rld_top` setup +7.49 ns, hold +12.2 ps; flat setup +7.48 ns, hold +11.9 ps | 26, 410bba4 |
-| Port budgets | every partition port within its 1.0 budget in all four placements | 840 port rows in both modes, least spare 188.9 ps late and 11.7 ps early | 26, 410bba4 |
-| Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the block's workload run (0.6093 for a partition alone) | 26, 410bba4 |
-| Single-run rate | 0.95 values a cycle for a lone direct run | 1.014 at the block's ports, 1.000 at the partition's | 26, 410bba4 |
-| Partition cells | about 26,000 | 27,857 synthesized with `N_LANES` = 3 (22,267 with 2), 33,900 routed with 450 spare cells | 1, 2, 26 |
-| Top cells | about 15,000 | 21,352 synthesized, 42% over the estimate, 32,114 placed after routing with 420 spare cells | 26, 410bba4 |
-| Spare cells | about 30 groups in the partition, about 25 along the top's spine at most 16 um apart, every register within about 20 um of a group | 30 groups (every register within 13.4 um); 28 at the top, 24 along the spine 15.99 um apart and two at each end (within 15.3 um) | own check, 26 |
-| SLVT share | at most 35% | 10.4% partition, 14.5% top, final netlists | own check, 26 |
-| Partition utilization | 56%, at most 56.8% with spares | 56.71% routed: cells 30.98%, memories 25.38%, spares 0.35% | own check, 26 |
-| Channels | at most 10 um | partition 7.9 um widest; top: south strip 8.64 um, gap 9.768 um, north strip 8.862 um | own checks, 26 |
-| Top cells in the gap, signals over a partition | none | none in the gap (299 um2 in the strips within 23.2 um of the spine); no signal wire or via of the top over a partition | own check, 26 |
-| Pins | every pin of both levels as in release 1.1 | the partition's DEF and abstract pins and the top's DEF pins equal the digests of a 1.1 build | own check, 26 |
-| Ingress pin to stream-buffer write | at most 5 cycles | 3 registers to the south pair's banks, 4 to the north pair's (write on the 4th and 5th edge) | own check, 26 |
-| Lane request to SRAM address | one cycle | no register between any lane request flop and the bank pins | own check, 26 |
-| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | `rld_part` 0.43% both rails; `rld_top` 1.58% VDD, 2.17% VSS at the bump model; sum 2.01% VDD, 2.60% VSS | 26, 410bba4 |
-| Clock skew and insertion | port registers within 30 ps of their mean | `rld_part` 19.3 ps; `rld_top` 16.7 ps (sign-off); flat, every register within 21.4 ps of its level's mean, insertion 307 ps (top) and 336 to 343 ps (partitions) at SS | 26, 410bba4 |
-| Scan | 8 chains a partition, 4 at the top, balanced within one flop | 8 chains of 715 and 716 flops, 4 at the top of 2,337 and 2,338, all 36 shifted end to end on the final netlists | own check, 26 |
-| DRC and LVS | clean | clean at both levels (DRC on a sample of windows, LVS traced without a device deck) | 26, 410bba4 |
-| Four-state reset | no control output unknown after reset | none unknown, in the RTL and both final netlists | own check, 26 |
-| Coverage | 90% of lines and branches | `rld_part` 99.6% and 99.6% on its own bench; `rld_top` 99.3% and 99.1% | 26, 410bba4 |
-| Mutants | 26 of 30, 14 of 20 in control, main bench alone | `rld_part` 26 of 30 and 19 of 20; `rld_top` 26 of 30 and 19 of 20 | 26, 410bba4 |
-| Outline (goal) | `rld_part` die at most 16,420 um2; `rld_top` at most 86,110 um2 (locked) and at most 81,500 um2 (release 1.1) | 16,416.5 um2 (92.124 x 178.2 um); 81,463.9 um2 (212.328 x 383.67 um) | 26, 410bba4 |
-| Sign-off | SIGNOFF PASS at both levels | `rld_part` SIGNOFF PASS, 28 checks; `rld_top` SIGNOFF PASS, 29 checks, the lock, goals and levels checks included; both with `--record` | 26, 410bba4 |
+| Setup at SS, 0.63 V, 100 C | 943 ps, no negative slack | `rld_part` +29.4 ps; `rld_top` +88.6 ps with the partitions' views; flat +22.0 ps | 28, 91984a9 |
+| Hold at SS, TT and FF | no negative slack; 10 ps at FF (the project's aim for release 1.2) | `rld_part` +11.9 ps at FF, +19.0 ps at TT, +30.6 ps at SS; `rld_top` +12.2 ps at FF, +17.8 ps at TT, +25.4 ps at SS; flat +11.9 ps at FF, +25.7 ps at SS | 28, 91984a9 |
+| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.19 ns, hold +11.9 ps; `rld_top` setup +7.49 ns, hold +12.2 ps; flat setup +7.48 ns, hold +11.9 ps | 28, 91984a9 |
+| Port budgets | every partition port within its 1.0 budget in all four placements | 840 port rows in both modes, least spare 188.9 ps late and 11.7 ps early | 28, 91984a9 |
+| Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the block's workload run (0.6093 for a partition alone) | 28, 91984a9 |
+| Single-run rate | 0.95 values a cycle for a lone direct run | 1.014 at the block's ports, 1.000 at the partition's | 28, 91984a9 |
+| Partition cells | about 26,000 | 27,857 synthesized with `N_LANES` = 3 (22,267 with 2), 33,900 routed with 450 spare cells | 1, 2, 28 |
+| Top cells | about 15,000 | 21,352 synthesized, 42% over the estimate, 32,114 placed after routing with 420 spare cells | 28, 91984a9 |
+| Spare cells | about 30 groups in the partition, about 25 along the top's spine at most 16 um apart, every register within about 20 um of a group | 30 groups (every register within 13.4 um); 28 at the top, 24 along the spine 15.99 um apart and two at each end (within 15.3 um) | own check, 28 |
+| SLVT share | at most 35% | 10.4% partition, 14.5% top, final netlists | own check, 28 |
+| Partition utilization | 56%, at most 56.8% with spares | 56.71% routed: cells 30.98%, memories 25.38%, spares 0.35% | own check, 28 |
+| Channels | at most 10 um | partition 7.9 um widest; top: south strip 8.64 um, gap 9.768 um, north strip 8.862 um | own checks, 28 |
+| Top cells in the gap, signals over a partition | none | none in the gap (299 um2 in the strips within 23.2 um of the spine); no signal wire or via of the top over a partition | own check, 28 |
+| Pins | every pin of both levels as in release 1.1 | the partition's DEF and abstract pins and the top's DEF pins equal the digests of a 1.1 build | own check, 28 |
+| Ingress pin to stream-buffer write | at most 5 cycles | 3 registers to the south pair's banks, 4 to the north pair's (write on the 4th and 5th edge) | own check, 28 |
+| Lane request to SRAM address | one cycle | no register between any lane request flop and the bank pins | own check, 28 |
+| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | `rld_part` 0.43% both rails; `rld_top` 1.58% VDD, 2.17% VSS at the bump model; sum 2.01% VDD, 2.60% VSS | 28, 91984a9 |
+| Clock skew and insertion | port registers within 30 ps of their mean | `rld_part` 19.3 ps; `rld_top` 16.7 ps (sign-off); flat, every register within 21.4 ps of its level's mean, insertion 307 ps (top) and 336 to 343 ps (partitions) at SS | 28, 91984a9 |
+| Scan | 8 chains a partition, 4 at the top, balanced within one flop | 8 chains of 715 and 716 flops, 4 at the top of 2,337 and 2,338, all 36 shifted end to end on the final netlists | own check, 28 |
+| DRC and LVS | clean | clean at both levels (DRC on a sample of windows, LVS traced without a device deck) | 28, 91984a9 |
+| Four-state reset | no control output unknown after reset | none unknown, in the RTL and both final netlists | own check, 28 |
+| Coverage | 90% of lines and branches | `rld_part` 99.6% and 99.6% on its own bench; `rld_top` 99.3% and 99.1% | 28, 91984a9 |
+| Mutants | 26 of 30, 14 of 20 in control, main bench alone | `rld_part` 26 of 30 and 19 of 20; `rld_top` 26 of 30 and 19 of 20 | 28, 91984a9 |
+| Outline (goal) | `rld_part` die at most 16,420 um2; `rld_top` at most 86,110 um2 (locked) and at most 81,500 um2 (release 1.1) | 16,416.5 um2 (92.124 x 178.2 um); 81,463.9 um2 (212.328 x 383.67 um) | 28, 91984a9 |
+| Sign-off | SIGNOFF PASS at both levels | `rld_part` SIGNOFF PASS, 29 checks; `rld_top` SIGNOFF PASS, 30 checks, the lock, record, goals and levels checks included; their figures recorded from run 26 with `--record` | 28, 91984a9 |
 
-The block draws 218.5 mW on the workload at the typical corner (run 26),
+The block draws 218.5 mW on the workload at the typical corner (run 28),
 with each partition counted at the 49.8 mW of its own bench's workload, of
 which 39.3 mW is the memories. The runs, their records and the sign-off
 reports' excerpts are in [runs/](runs/index.rst).
