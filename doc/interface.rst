@@ -117,13 +117,15 @@ Bit Field              Reset Effect
 2   error_irq_enable   0     the error of a later data packet raises ``irq``
 3   clear_done         0     clear ``stat_done[s]`` and its pending interrupt once
 4   clear_error        0     clear ``stat_error[s]`` and its pending interrupt once
-7:5 reserved           0     ignored
+5   irq_mask           0     the stream's pending interrupts do not raise ``irq``
+                             (release 1.3 on; reserved and ignored before)
+7:6 reserved           0     ignored
 === ================== ===== ====================================================
 
 A configuration packet acts on every data packet of its stream that follows
 it, and on none before it. The sign mode changes exactly at the packet
-boundary where the configuration packet stands. The interrupt enables and the
-clears take effect after the TLAST beat of every earlier data packet of the
+boundary where the configuration packet stands. The interrupt enables, the
+mask and the clears take effect after the TLAST beat of every earlier data packet of the
 stream has been sent on the egress, and before the TLAST beat of any later
 one. A clear therefore never removes a done or an error of a later packet, and
 always removes those of earlier packets. This holds whether or not any data
@@ -166,7 +168,7 @@ Output      Behaviour
 stat_busy   high while the stream has an accepted beat whose output has not all been sent
 stat_done   set when the TLAST beat of a data packet of the stream is sent
 stat_error  set when the TLAST beat of a data packet with an error is sent
-irq         high while any stream has a pending done or error interrupt
+irq         high while any stream has a pending done or error interrupt that its mask lets through
 =========== =============================================================================
 
 A data packet whose TLAST beat is sent while its stream's
@@ -174,12 +176,22 @@ A data packet whose TLAST beat is sent while its stream's
 with an error sent while ``error_irq_enable`` is in force leaves a pending
 error interrupt. A pending interrupt stays until a ``clear_done`` or
 ``clear_error`` of the stream removes it with the status bit. The enables in
-force at a packet's end decide its interrupt, so a later configuration
-neither masks it nor raises one for an earlier packet.
+force at a packet's end decide its interrupt, so a later configuration never
+raises one for an earlier packet.
+
+While the configuration in force for stream ``s`` has ``irq_mask`` set, the
+stream's pending interrupts stay pending but do not raise ``irq``. The mask
+changes neither ``stat_done``, ``stat_error`` nor the pending state, and a
+clear still removes them. A later configuration with ``irq_mask`` clear lets
+what is still pending raise ``irq`` again. Each configuration packet sets the
+mask anew, as it sets the enables, and the mask changes together with the
+enables and clears of its packet, so a packet that clears a pending
+interrupt and unmasks its stream never shows ``irq`` for a cycle. The mask
+exists from release 1.3 on. In earlier releases bit 5 is reserved.
 
 The status bits and ``irq`` are registered, and show a transfer's effect at
-most 4 cycles after that transfer. A configuration packet's enables and clears
-take effect at most 64 cycles after the later of its last beat's acceptance
+most 4 cycles after that transfer. A configuration packet's enables, mask and
+clears take effect at most 64 cycles after the later of its last beat's acceptance
 and the TLAST transfer of the stream's previous data packet. ``stat_busy`` falls at most 16 cycles after
 the stream's last egress beat, once the stream has no accepted input left.
 
