@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Simulate a level in four states from an unknown start, with the shortest reset and then one short packet for every
-stream, and fail where a control output is unknown once the reset has reached every register."""
+stream, and fail where a control output, or a signal inside that the caller names, is unknown once the reset has
+reached every register."""
 import argparse
 import os
 import re
@@ -29,9 +30,10 @@ LEVELS = {
 }
 
 
-def testbench(level, module_ports, cycles, reset_cycles):
+def testbench(level, module_ports, cycles, reset_cycles, known):
     settings = LEVELS[level]
     controls = settings["controls"]
+    sampled = controls + [f"dut.{name}" for name in known]
     lines = ["`timescale 1ns/1ps", "", "module reset_x_tb;", "",
              "  logic clk = 1'b0;", "  logic rst_n = 1'b0;", "  int sent = 0;", ""]
     inputs = {}
@@ -70,13 +72,13 @@ def testbench(level, module_ports, cycles, reset_cycles):
     lines.append("  endtask")
     lines.append("")
     ready = "s_axis_tready === 1'b1" if level == "rld_top" else "1'b1"
-    sample = " ".join("%b" for _ in controls)
+    sample = " ".join("%b" for _ in sampled)
     lines += ["  // outputs are sampled just before each rising edge, and inputs change after the sample",
               "  initial begin",
               "    idle();",
               f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
               "      #4;",
-              f"      $display(\"SAMPLE %0d {sample}\", cycle, {', '.join(controls)});",
+              f"      $display(\"SAMPLE %0d {sample}\", cycle, {', '.join(sampled)});",
               "      idle();",
               f"      rst_n = cycle >= {reset_cycles};",
               f"      if (cycle >= {reset_cycles + 8} && sent < {streams}) begin",
@@ -123,6 +125,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--reset-cycles", type=int, default=1, help="edges that sample rst_n low")
     parser.add_argument("--cycles", type=int, default=200)
+    parser.add_argument("--known", action="append", default=[], metavar="SIGNAL",
+                        help="a signal inside the level by its path below the level (u_status.irq_mask, or "
+                             "spare_24_flop0.QN in a netlist), which must be known after reset like the controls")
     args = parser.parse_args()
 
     settings = LEVELS[args.level]
@@ -135,7 +140,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     bench_path = os.path.abspath(os.path.join(args.work, "reset_x_tb.sv"))
     with open(bench_path, "w") as output:
-        output.write(testbench(args.level, module_ports, args.cycles, args.reset_cycles))
+        output.write(testbench(args.level, module_ports, args.cycles, args.reset_cycles, args.known))
     list_path = os.path.abspath(os.path.join(args.work, "files.f"))
     with open(list_path, "w") as output:
         output.write("\n".join(os.path.abspath(path) for path in args.files + [bench_path]) + "\n")
@@ -164,14 +169,15 @@ def main():
     failures = []
     print(f"{args.level}: rst_n sampled low on edges 0 to {args.reset_cycles - 1}, registers leave reset on edge "
           f"{leave_edge}; controls checked from cycle {settled} to {args.cycles - 1}")
-    print(f"{'output':16} {'checked from':>12} {'known from':>10} {'unknown cycles':>14} {'last value':>10}")
-    for position, name in enumerate(controls):
+    width = max([16] + [len(name) for name in args.known])
+    print(f"{'output':{width}} {'checked from':>12} {'known from':>10} {'unknown cycles':>14} {'last value':>10}")
+    for position, name in enumerate(controls + args.known):
         start = 1 if name in settings["early"] else settled
         unknown = [cycle for cycle in range(start, args.cycles) if set(samples[cycle][position]) - set("01")]
         known_from = next((cycle for cycle in range(args.cycles, 0, -1)
                            if set(samples[cycle - 1][position]) - set("01")), 0)
         last = samples[args.cycles - 1][position]
-        print(f"{name:16} {start:>12} {known_from:>10} {len(unknown):>14} {last:>10}")
+        print(f"{name:{width}} {start:>12} {known_from:>10} {len(unknown):>14} {last:>10}")
         if unknown:
             failures.append(f"{name} is unknown in {len(unknown)} cycles from cycle {unknown[0]} "
                             f"({samples[unknown[0]][position]})")
@@ -194,7 +200,8 @@ def main():
     if failures:
         print("\n".join(failures))
         sys.exit(f"four-state reset check failed: {len(failures)} failures")
-    print(f"four-state reset check passed: no control output of {args.level} is unknown after reset")
+    named = f" and none of its {len(args.known)} named signals" if args.known else ""
+    print(f"four-state reset check passed: no control output of {args.level}{named} is unknown after reset")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a level's spare cells to the groups, mix, connections and reach that its flow settings give."""
+"""Hold a level's spare cells to the groups, mix, connections and reach that its flow settings give, and after an ECO
+to the spares that its patch list takes."""
 import argparse
 import math
 import re
@@ -345,7 +346,48 @@ def check_groups(design, groups, mix, failures, report):
     return expected
 
 
-def check_connections(design, expected, routed, failures):
+def off_chain_load(design, flop):
+    """The first load of a flop's output that is not its scan chain (a scan input or a scan_out port, also behind
+    buffers and inverters of the chain), or None."""
+    queue = [design.pin_net.get((flop, "QN"))]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design.net_pins.get(net, []):
+            if instance == "*" or design.direction(instance, pin) in ("OUTPUT", "INOUT"):
+                continue
+            master = design.master(instance)
+            if instance == "PIN" and SCAN_PORT.fullmatch(pin) and pin.startswith("scan_out"):
+                continue
+            if pin == "SI" and master.startswith("SDF"):
+                continue
+            if pin == "A" and master.startswith(PASSES) and not instance.startswith("spare_"):
+                queue.append(design.pin_net.get((instance, "Y")))
+                continue
+            return design.describe(instance, pin)
+    return None
+
+
+def judge_use(name, findings, taken, failures, idle):
+    """Findings are (text, use) pairs, where use is False for an input left unconnected. Without a patch list every
+    finding fails; with one, a spare that it takes must have a use, and any other must have none."""
+    uses = [text for text, use in findings if use]
+    if taken is None:
+        failures.extend(f"{name} {text}" for text, _ in findings)
+    elif name in taken:
+        if not uses:
+            failures.append(f"{name} is taken in the patch list but unused: {idle}")
+    else:
+        failures.extend(f"{name} {text}" for text, use in findings if not use)
+        if uses:
+            failures.append(f"{name} is used but not taken in the patch list: {uses[0]}" +
+                            (f", and {len(uses) - 1} more" if len(uses) > 1 else ""))
+
+
+def check_connections(design, expected, routed, failures, taken=None):
     for name, (group, role) in sorted(expected.items()):
         master = design.master(name)
         macro = design.macros.get(master)
@@ -353,13 +395,25 @@ def check_connections(design, expected, routed, failures):
             continue
         if design.components[name]["place"] is None:
             failures.append(f"{name} is not placed")
+        findings = []
 
         # ties
         if master.startswith(("TIELO", "TIEHI")):
             level = "low" if master.startswith("TIELO") else "high"
             for pin, direction in macro["pins"].items():
-                if direction == "OUTPUT" and design.pin_net.get((name, pin)) != f"spare_{group}_{level}":
+                if direction != "OUTPUT":
+                    continue
+                net = design.pin_net.get((name, pin))
+                if net != f"spare_{group}_{level}":
                     failures.append(f"{name} {pin} is not on net spare_{group}_{level}")
+                elif taken is not None:
+                    loads = [pin_of for pin_of in design.net_pins[net]
+                             if pin_of[0] not in ("*", name) and not pin_of[0].startswith("spare_")]
+                    if loads:
+                        findings.append((f"output {pin} reaches {design.describe(*loads[0])}, which is no spare",
+                                         True))
+            if taken is not None:
+                judge_use(name, findings, taken, failures, "its output reaches spares alone")
             continue
 
         # flops
@@ -368,9 +422,13 @@ def check_connections(design, expected, routed, failures):
                 if pin not in macro["pins"]:
                     failures.append(f"{name} ({master}) has no pin {pin}")
             net = design.pin_net.get((name, "D"))
-            fault = "D is unconnected" if net is None else tie_only(design, net)
-            if fault:
-                failures.append(f"{name} data input is not tied: {fault}")
+            if net is None:
+                findings.append(("data input is not tied: D is unconnected", False))
+            elif fault := tie_only(design, net):
+                findings.append((f"data input is not tied: {fault}", True))
+            if taken is not None and (load := off_chain_load(design, name)):
+                findings.append((f"output QN reaches {load}, off the scan chain", True))
+            judge_use(name, findings, taken, failures, "its data input is tied and QN drives its scan chain alone")
             fault = trace_back(design, design.pin_net.get((name, "SE")), "scan_en")
             if fault:
                 failures.append(f"{name} SE does not reach port scan_en: {fault}")
@@ -385,15 +443,50 @@ def check_connections(design, expected, routed, failures):
         for pin, direction in sorted(macro["pins"].items()):
             net = design.pin_net.get((name, pin))
             if direction == "INPUT":
-                fault = "it is unconnected" if net is None else tie_only(design, net)
-                if fault:
-                    failures.append(f"{name} input {pin} is not tied: {fault}")
+                if net is None:
+                    findings.append((f"input {pin} is not tied: it is unconnected", False))
+                elif fault := tie_only(design, net):
+                    findings.append((f"input {pin} is not tied: {fault}", True))
             elif net is not None:
                 others = [pin_of for pin_of in design.net_pins[net] if pin_of != (name, pin)]
                 if others:
-                    failures.append(f"{name} output {pin} is not open: net {net} reaches "
-                                    f"{design.describe(*others[0])}" + (f" and {len(others) - 1} more pins"
-                                                                         if len(others) > 1 else ""))
+                    findings.append((f"output {pin} is not open: net {net} reaches {design.describe(*others[0])}" +
+                                     (f" and {len(others) - 1} more pins" if len(others) > 1 else ""), True))
+        judge_use(name, findings, taken, failures, "its inputs are tied and its output is open")
+
+
+def read_patch_list(path):
+    """The spares that an ECO's patch list takes, in its order; words after a taken cell's name, such as the register
+    that it stands for, and the lines of new nets and taps are only read."""
+    taken = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "take" and len(words) >= 2:
+                taken.append(words[1])
+            elif not (words[0] == "net" and len(words) >= 4 or words[0] == "tap" and len(words) >= 3):
+                raise Unreadable(f"{path}:{number}: line not read: {line.strip()}")
+    return list(dict.fromkeys(taken))
+
+
+def check_taken(design, expected, taken, failures, report):
+    strays = [name for name in taken if name not in expected]
+    if strays:
+        failures.append(f"the patch list takes {strays[0]}, which is no spare of the level" +
+                        (f", and {len(strays) - 1} more such cells" if len(strays) > 1 else ""))
+    report.append(f"taken spares ({len(taken) - len(strays)}, as the patch list names them): " +
+                  (" ".join(name for name in taken if name in expected) or "none"))
+    free = {}
+    for name, (group, role) in expected.items():
+        if name not in taken:
+            free.setdefault(group, []).append(role)
+    touched = sorted({expected[name][0] for name in taken if name in expected})
+    report.append(f"free spares: {sum(map(len, free.values()))} of {len(expected)}, "
+                  f"{len(free) - len([group for group in touched if group in free])} groups whole")
+    for group in touched:
+        report.append(f"group {group} keeps: " + (" ".join(free.get(group, [])) or "nothing"))
 
 
 def check_chains(design, expected, failures, report):
@@ -460,11 +553,14 @@ def main():
     parser.add_argument("--setup", required=True, help="the level's flow settings")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files, and any memory LEFs")
     parser.add_argument("--routed", action="store_true", help="the routed level, whose spare flops must be FIXED")
+    parser.add_argument("--patch-list", help="an ECO's patch list: the spares that it takes must be used, and every "
+                                             "other spare stays tied with an open output")
     args = parser.parse_args()
 
     try:
         groups, reach, mix = read_settings(args.setup)
         design = Design(args.def_file, read_lefs(args.lef))
+        taken = read_patch_list(args.patch_list) if args.patch_list else None
     except (Unreadable, OSError, ValueError, IndexError) as error:
         print(f"FAIL {error}")
         sys.exit(f"{args.def_file}: the spare check cannot run")
@@ -477,7 +573,9 @@ def main():
     if design.strays:
         failures.append(f"{len(design.strays)} net connections name no pin of a component, first {design.strays[0]}")
     expected = check_groups(design, groups, mix, failures, report)
-    check_connections(design, expected, args.routed, failures)
+    if taken is not None:
+        check_taken(design, expected, taken, failures, report)
+    check_connections(design, expected, args.routed, failures, taken)
     check_chains(design, expected, failures, report)
     check_reach(design, reach, expected, failures, report)
     for line in report:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Show that check_spares.py passes a level's DEF and fails each copy broken for one of its rules."""
+"""Show that check_spares.py passes a level's DEF, and a copy that a patch changed with the patch's list, and fails each
+copy broken for one of its rules."""
 import argparse
 import re
 import subprocess
@@ -91,6 +92,11 @@ def build_cases(text, design, groups, reach, mix):
     nets = nets_start(text)
     cut = text.index("\n", nets + (len(text) - nets) // 2)
 
+    # an ECO that uses the gate and the flop, with and without the gate in its patch list
+    patched = move_pin(driven, flop, "D", logic_net)
+    flop_only = f"# the gate is used but not taken\ntake {flop}\nnet {output_net} {gate}/{gate_output} {register}/D\n"
+    both = f"take {gate}  # output to {register}\ntake {flop}\n\nnet {output_net} {gate}/{gate_output} {register}/D\n"
+
     return [
         ("scan enable tied low", move_pin(text, flop, "SE", f"spare_{group}_low"),
          f"{flop} SE does not reach port scan_en"),
@@ -109,12 +115,19 @@ def build_cases(text, design, groups, reach, mix):
         ("stray extra group", bump_count(insert_after_header(text, "COMPONENTS", stray), "COMPONENTS", len(stray)),
          f"stray spare groups {groups}"),
         ("NETS section cut off", text[:cut + 1], "the NETS section has no END NETS"),
+        ("spare used but left out of the patch list", patched, f"{gate} is used but not taken in the patch list",
+         flop_only),
+        ("taken spare left unused", text, f"{gate} is taken in the patch list but unused", f"take {gate}\n"),
+        ("patch list taking a register", text, f"the patch list takes {register}, which is no spare",
+         f"take {register}\n"),
+        ("the patch with its spares taken", patched, None, both),
     ]
 
 
-def run(def_file, args):
+def run(def_file, patch_list, args):
+    options = (["--routed"] if args.routed else []) + (["--patch-list", str(patch_list)] if patch_list else [])
     result = subprocess.run([sys.executable, str(CHECK), str(def_file), "--setup", str(args.setup), "--lef",
-                             *args.lef, *(["--routed"] if args.routed else [])], capture_output=True, text=True)
+                             *args.lef, *options], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -132,19 +145,25 @@ def main():
     design = check_spares.Design(args.def_file, check_spares.read_lefs(args.lef))
     groups, reach, mix = check_spares.read_settings(args.setup)
     failures = 0
-    jobs = [("the good DEF", args.def_file, None)]
-    for name, broken, message in build_cases(text, design, groups, reach, mix):
-        if broken == text:
+    jobs = [("the good DEF", args.def_file, None, None)]
+    for name, broken, message, *patch in build_cases(text, design, groups, reach, mix):
+        stem = args.work / name.replace(" ", "_")
+        patch_list = None
+        if patch:
+            patch_list = stem.with_suffix(".txt")
+            patch_list.write_text(patch[0])
+        if broken == text and not patch:
             print(f"FAIL: the {name} case left the DEF unchanged")
             failures += 1
             continue
-        path = args.work / f"{name.replace(' ', '_')}.def"
-        path.write_text(broken)
-        jobs.append((name, path, message))
+        path = args.def_file if broken == text else stem.with_suffix(".def")
+        if broken != text:
+            path.write_text(broken)
+        jobs.append((name, path, message, patch_list))
 
     with ThreadPoolExecutor(max_workers=4) as pool:
-        results = list(pool.map(lambda job: run(job[1], args), jobs))
-    for (name, _, message), (status, output) in zip(jobs, results):
+        results = list(pool.map(lambda job: run(job[1], job[3], args), jobs))
+    for (name, _, message, _), (status, output) in zip(jobs, results):
         if message is None:
             good = status == 0
             print(f"{'pass' if good else 'FAIL'}: {name} passes")
