@@ -7,7 +7,8 @@ now carries and the test or run that covers it. A later review of the plan
 added the findings from R-12 on, the review of the plan's section on the
 area of the top (release 1.1) added DR-12 to DR-15, and the review of its
 section on spare cells and the top's placement (release 1.2) added DR-16 to
-DR-18.
+DR-18, and the review of its section on the interrupt mask by a metal-only
+ECO of the top (release 1.3) added DR-19 to DR-23.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,58 @@ DR-18.
        final netlists of both levels.
      - own checks on the final netlists; the chain lengths and the worst scan
        hold path at FF in the final timing reports, run 26
+   * - DR-19
+     - Stream 2 has a pending done interrupt under a set mask. One packet
+       clears done and unmasks; a mask loaded by the apply strobe acts one
+       edge before the clear, so ``irq`` rises for a cycle with nothing
+       pending.
+     - high
+     - The mask changes on the configuration event, the edge of the enables
+       and clears. Since the 1.2 netlist keeps no copy of bit 5, a second
+       spare flop a stream holds it from the apply strobe to that edge.
+     - testbench run ``config``, case ``irq_mask/clear_unmask`` (``irq``
+       required low and known on every cycle), failing on the 1.2 RTL
+       (``make eco-tests-on-1.2``); equivalence of the ECO's netlist with the
+       patched RTL resynthesized; run 30
+   * - DR-20
+     - The incremental route of the patch's nets also rips up and reroutes
+       neighbours and clock trunks, which the frozen clock tree key does not
+       guard, and a loose ceiling on nets rerouted then passes or is raised.
+     - medium
+     - The patch's nets alone are routed in a scratch session in which every
+       other net, the clock's and the supplies included, is held as fixed
+       wiring; the ceiling on nets rerouted equals the patch list's 91 nets.
+     - sign-off of ``rld_top_irq_mask`` with the frozen check and its goals;
+       hold at FF at the top and flat against the 10 ps aim; run 30
+   * - DR-21
+     - The start is rebuilt by make, and only the partition's views and the
+       pins had digests, so a rebuilt top that differs from 91984a9's would
+       pass the frozen check against itself while the patch misconnects.
+     - high
+     - Digests of the 1.2 top's final DEF and GDS (the GDS without its header
+       dates) are committed, and the ECO's first stage stops on any
+       difference; the patch names each tap by its driving pin.
+     - ``make start-digests`` and the start check; its failing-input test
+       (``make test-check-start``: one instance moved, one shape moved);
+       the apply step's failing-input test (``make test-eco-apply``); run 30
+   * - DR-22
+     - The bench has twelve runs, all in use. A patched bench that reads the
+       1.2 cases never sets bit 5, and the bench, gate simulation, coverage
+       and mutants pass with the mask never set.
+     - high
+     - The mask's cases stand in ``tests/cases/irq_mask/``, read by the
+       configuration run of the patched bench; ``tb/`` and the 1.2 cases
+       stay as locked.
+     - ``make eco-tests-on-1.2``: all six mask cases fail on the 1.2 RTL, and
+       the 1.2 configuration case passes; ``make eco-tests-on-1.3``; both in
+       CI
+   * - DR-23
+     - Random configuration bytes in the workload would set bit 0 and take
+       ingress beats, queue entries and return slots, so the run that
+       measures the throughput goal and gives the power would measure
+       another mix.
+     - medium
+     - The workload run stays byte for byte as in 1.2, and the random bytes
+       go into the configuration run (case ``irq_mask/random_bytes``).
+     - the workload figure (0.5566) and the power of the ECO's sign-off
+       against 1.2's; run 30

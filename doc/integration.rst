@@ -8,16 +8,54 @@ the partition ``rld_part`` are placed at the corners around a spine of
 at the north edge. The ports and their behaviour are specified in the
 Leland-RLD interface, and the design behind them in the Leland-RLD plan.
 
-This is release 1.2. Its partition and its top carry spare cells for a later
-change of function in metal alone, the top's cells stand in the spine, and
-both levels keep at least 10 ps of hold at FF. The RTL, the benches, the
-constraints, the corners, both outlines, the partitions' places and
-orientations and every pin of both levels are those of release 1.1 (commit
-86220db). Release 1.2 is commit 91984a9, signed off under the release bars in
-run 28, ``make release`` on a clean checkout of it. The figures below come
-from run 26, the flow of 410bba4 with its own checks, hand-off views, flat
-timing and sign-off of both levels, which run 28 repeated in every figure,
-unless a row names another run. Run numbers refer to the project's table of runs.
+This is release 1.3. It adds an interrupt mask a stream, configuration bit 5,
+made in metal alone on release 1.2's routed top, from the spare cells that 1.2
+placed (see Changes of function in metal). The partition, its views, the
+ports, every pin of both levels and the budgets are those of release 1.2, and
+the base layers of the top are 1.2's as taped out. The figures below come
+from run 30, the ECO of f38cc12 on release 1.2's rebuilt top with its own
+checks, hand-off views, flat timing and sign-off, unless a row names another
+run. Run numbers refer to the project's table of runs.
+
+Release 1.3 against 1.2
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Configuration bit 5
+     - reserved, ignored
+     - ``irq_mask``: the stream's pending interrupts do not raise ``irq``
+   * - Top's layout
+     - as taped out (commit 91984a9, run 28)
+     - the same cells, fill, clock tree, pins and supply metals; 91 nets
+       rerouted on M1 to M7, 40 spares taken
+   * - Spare cells of the top
+     - 28 groups, all free
+     - 8 flops and 32 gates of groups 5 to 10 taken; 380 of 420 cells free,
+       22 groups whole, the groups at both ends among them
+   * - Setup at SS, top, flow's final figure
+     - +73.0 ps
+     - +70.5 ps
+   * - Hold at FF, top, flow's final figure
+     - +12.4 ps
+     - +12.4 ps
+   * - Flat timing
+     - setup +22.0 ps, hold +11.9 ps at FF
+     - setup +22.0 ps, hold +11.9 ps at FF
+   * - Port registers' clock, top
+     - within 13.7 ps of their mean at SS
+     - within 14.7 ps, the clock about 4.7 ps later through coupling to the
+       new wires
+   * - Partition and its views
+     - release 1.2
+     - unchanged, digest for digest
+
+A unit that holds 1.2's views takes 1.3's top GDS, netlist and parasitics.
+The partition's views, the pin order and the budgets do not change.
 
 Release 1.2 against 1.1
 -----------------------
@@ -471,6 +509,51 @@ SRAM input across the partition), a new clock gate, a register on a gated
 clock or a cell that no group holds, and such a change needs new base layers.
 A change in a partition is made once and reaches all four instances.
 
+Changes of function in metal
+----------------------------
+
+A change of function after tape-out keeps the base layers and changes the
+wiring alone, on spare cells. The frozen design stays as it is, so that make
+rebuilds the taped-out databases, and the change is a folder of its own under
+``eco/`` with these parts:
+
+- Patches to a copy of the RTL, the model and the benches, which make applies
+  (``make eco-tree``), and cases of their own under ``tests/cases/``. The new
+  tests must fail on the frozen RTL.
+- Digests of the taped-out layout, checked before anything else, so that the
+  patch is drawn on the masks that were made.
+- A patch list: each spare taken, each tap named by its driving pin, and each
+  connection, with the reasons. It is derived from the patched RTL
+  resynthesized, whose changed registers' cones are matched against the
+  frozen netlist by random simulation (``scripts/eco_derive.py``), and
+  checked the same way before layout.
+- A script on the rebuilt database that applies the list, routes only the
+  touched nets while every other net, the clock's and the supplies'
+  included, is held as fixed wiring, and writes the final database, GDS,
+  timing reports and views like the flow's last stage.
+- A sign-off configuration of its own with the same locked limits, a
+  ``[frozen]`` table against the start and goals of no cell added, removed or
+  moved and no net rerouted beyond the patch list's count.
+
+A spare keeps its name when it is taken, since sign-off reads a renamed spare
+flop as a cell removed and one added to the clock tree. A taken spare flop's
+QN net already drives the next flop of its chain, so it is tapped, and the
+flop stays in its chain.
+
+Release 1.3 is the worked case. The status registers stand in the spine at y
+117 to 152 um, so the patch takes 8 flops and 32 gates from spare groups 5 to
+10 beside them. Each stream gets a flop that holds configuration bit 5 from
+the apply strobe to the configuration event, through a multiplexer, since a
+spare flop has no clock gate, and a mask flop that loads on that event. Bit 5
+of the head item has no net in 1.2, so it is rebuilt from the queue's read
+multiplexer, its empty flag and the link stage's bit. ``irq`` is rebuilt from
+the eight interrupt flops and the four masks, and 1.2's cone is left without
+a load. The 91 touched nets were routed with no violation in about 13 s, and
+sign-off proved the netlist equal to the patched RTL resynthesized, with the
+cells, fill, clock tree, pins and M8 and M9 unchanged (the record on the
+interrupt mask by a metal-only ECO gives the cones, the spares and the
+figures).
+
 What sign-off left out
 ----------------------
 
@@ -514,6 +597,11 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels from their routed
 databases in ``build/handoff/``.
+
+Release 1.3's views come from ``make eco-handoff`` in ``build/handoff_1.3/``:
+the top's GDS, netlist, SPEF and SDC of each mode from the ECO's database,
+and the partition's views of 1.2, copied and checked against their 1.2
+digests. Flat timing and the read-back run on these views.
 
 .. list-table::
    :header-rows: 1

@@ -215,7 +215,10 @@ Status and reset (``rld_status``, ``rld_reset_pipe``)
 ``stat_done`` and ``stat_error`` are set when a TLAST beat is transferred, and
 cleared by configuration items. ``stat_busy`` is the OR of the partition's
 ``st_busy``, its outstanding credits, its egress link, FIFO and packer.
-Status and ``irq`` are registered at the north edge.
+Status and ``irq`` are registered in the spine, between the south pair's egress queues and the
+packers (y 117 to 152 um in release 1.2's layout), and leave at the north edge through output buffers.
+From release 1.3 on, configuration bit 5 masks a stream's pending interrupts from ``irq`` (see
+Interrupt mask).
 
 ``rst_n`` is registered at the south edge and pipelined in three stages to
 the spine's registers, and in two to each partition's pin, which the
@@ -366,6 +369,49 @@ flop. The spares are created and the chains stitched in one stage, after the
 first global placement, so that the repair that follows buffers ``scan_en``
 over the spare flops too, and the chains keep their counts and stay balanced
 within one flop.
+
+Interrupt mask
+--------------
+
+Release 1.3 adds ``irq_mask``, configuration bit 5, in metal alone on release
+1.2's routed top, with the spare cells that 1.2 placed. The partition returns
+the whole configuration byte to the top and is untouched, and no port, pin or
+budget changes. The RTL, model and testbench of 1.2 stay frozen: the change is
+a patch to a copy of them (``eco/irq_mask/``), from which the new top is
+resynthesized for equivalence and the testbench runs.
+
+In the RTL the mask is a register a stream, loaded from bit 5 of the
+configuration value on the configuration event, the edge on which the
+enables and clears of the same packet act, so that a packet that clears a
+pending interrupt and unmasks its stream never shows ``irq`` for a cycle.
+``irq`` takes the OR of the pending interrupts whose stream is not masked.
+Synthesis of 1.2 kept no copy of bit 5, since nothing read it, so the patch
+needs two flops a stream: one holds bit 5 from the apply strobe to the
+configuration event, and one is the mask.
+
+In the layout the patch takes 8 spare flops and 32 spare gates from groups 5
+to 10 of the spine (y 87.7 to 167.7 um), which stand beside the status
+registers and the egress queues' read multiplexers. The groups beside the
+north end were meant for this logic, but placement put the status registers
+230 um south of them, so they stay free. The spare flops are on the
+ungated branch of the tree, so the bit 5 hold register takes its enable as a
+multiplexer (an AOI22 with the apply strobe and its inverse) in place of the
+clock gate that the resynthesized RTL uses. 1.2 has no net for bit 5 of the
+head item, which synthesis merged with the packer's offset, so it is rebuilt
+from the two halves of the queue's read multiplexer, the queue's empty flag
+and the link stage's bit, which 1.2 has as nets. The mask register reuses
+the two gates that 1.2's enables use for ``config_event | rst`` and
+``~config_event | rst``, so it takes a single OAI22. The patch list
+(``eco/irq_mask/patch_list.txt``) names every spare taken, every tap by its
+driving pin and every connection, and gives the reasons.
+
+The ECO script checks that the rebuilt start equals 1.2's top by its DEF and
+GDS digests, applies the list, routes the patch's nets alone with every other
+net held as fixed wiring, and writes the final database, GDS, reports and
+views like the flow's last stage. Sign-off compares the result with the start
+(base layers, clock tree, pins, pin order, outline and ports unchanged, only
+M1 to M7 and their vias changed) and proves its netlist equal to the patched
+RTL resynthesized.
 
 Budgets
 -------

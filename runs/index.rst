@@ -333,3 +333,25 @@ cause and the fix of each run that decided something.
      - 33,900 / 32,114
      - 5,085 / 6,012
      - Spare cells, the top's placement and hold
+   * - 29
+     - rld_top_irq_mask
+     - f38cc12: the interrupt mask's ECO on a copy of run 28's build (routed with 0 violations, 91 nets), own checks, flat timing and sign-off: every check passed but frozen, whose table froze the signal layers
+     - +86.4
+     - 0
+     - +12.3 (FF)
+     - none (the touched nets alone)
+     - 0
+     - 32,114
+     - 6,012
+     - Interrupt mask by a metal-only ECO of the top
+   * - 30
+     - rld_top_irq_mask
+     - f38cc12 and the frozen table's held layers corrected: the same ECO and own checks, and sign-off of ``rld_top_irq_mask`` (SIGNOFF PASS, 0 cells added, removed or moved, 91 nets rerouted)
+     - +86.4
+     - 0
+     - +12.3 (FF)
+     - none (the touched nets alone)
+     - 0
+     - 32,114
+     - 6,012
+     - Interrupt mask by a metal-only ECO of the top

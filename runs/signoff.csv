@@ -31,3 +31,20 @@ rld_top,setup_slack_ns,0.088625
 rld_top,synth_cells,21352
 rld_top,timed_endpoints,43274
 rld_top,wire_length_um,446507
+rld_top_irq_mask,bench_cycles,7475
+rld_top_irq_mask,bench_lane_values_per_cycle,0.5566
+rld_top_irq_mask,bench_long_runs_values_per_cycle,0.381
+rld_top_irq_mask,bench_short_runs_values_per_cycle,0.3607
+rld_top_irq_mask,bench_single_run_values_per_cycle,1.0139
+rld_top_irq_mask,cell_area_um2,6011.82
+rld_top_irq_mask,core_area_um2,81463.9
+rld_top_irq_mask,die_area_um2,81463.9
+rld_top_irq_mask,excepted_endpoints,72
+rld_top_irq_mask,exceptions,4
+rld_top_irq_mask,hold_slack_ns,0.012279
+rld_top_irq_mask,period_ns,0.943
+rld_top_irq_mask,power_mw,218.473
+rld_top_irq_mask,setup_slack_ns,0.086418
+rld_top_irq_mask,synth_cells,21399
+rld_top_irq_mask,timed_endpoints,43290
+rld_top_irq_mask,wire_length_um,447661
