@@ -231,7 +231,7 @@ ECO of the top (release 1.3) added DR-19 to DR-23.
        hold path at FF in the final timing reports, run 26
    * - DR-19
      - Stream 2 has a pending done interrupt under a set mask. One packet
-       clears done and unmasks; a mask loaded by the apply strobe acts one
+       clears done and unmasks. A mask loaded by the apply strobe acts one
        edge before the clear, so ``irq`` rises for a cycle with nothing
        pending.
      - high

@@ -12,10 +12,12 @@ This is release 1.3. It adds an interrupt mask a stream, configuration bit 5,
 made in metal alone on release 1.2's routed top, from the spare cells that 1.2
 placed (see Changes of function in metal). The partition, its views, the
 ports, every pin of both levels and the budgets are those of release 1.2, and
-the base layers of the top are 1.2's as taped out. The figures below come
-from run 30, the ECO of f38cc12 on release 1.2's rebuilt top with its own
-checks, hand-off views, flat timing and sign-off, unless a row names another
-run. Run numbers refer to the project's table of runs.
+the base layers of the top are 1.2's as taped out. Release 1.3 is commit
+a07c37e, signed off under the release bars in run 31, ``make release`` on a
+clean checkout of it. The figures below come from run 30, the ECO of f38cc12
+on release 1.2's rebuilt top with its own checks, hand-off views, flat timing
+and sign-off, which run 31 repeated in every figure, unless a row names
+another run. Run numbers refer to the project's table of runs.
 
 Release 1.3 against 1.2
 -----------------------
@@ -31,11 +33,11 @@ Release 1.3 against 1.2
      - ``irq_mask``: the stream's pending interrupts do not raise ``irq``
    * - Top's layout
      - as taped out (commit 91984a9, run 28)
-     - the same cells, fill, clock tree, pins and supply metals; 91 nets
-       rerouted on M1 to M7, 40 spares taken
+     - the same cells, fill, clock tree, pins and supply metals, with 91
+       nets rerouted on M1 to M7 and 40 spares taken
    * - Spare cells of the top
      - 28 groups, all free
-     - 8 flops and 32 gates of groups 5 to 10 taken; 380 of 420 cells free,
+     - 8 flops and 32 gates of groups 5 to 10 taken, 380 of 420 cells free,
        22 groups whole, the groups at both ends among them
    * - Setup at SS, top, flow's final figure
      - +73.0 ps

@@ -355,3 +355,14 @@ cause and the fix of each run that decided something.
      - 32,114
      - 6,012
      - Interrupt mask by a metal-only ECO of the top
+   * - 31
+     - both levels
+     - ``make release`` from a clean checkout of a07c37e (release 1.3): 1.2 rebuilt to its digests, the ECO applied, ``rld_part`` and ``rld_top_irq_mask`` SIGNOFF PASS under the release bars
+     - +29.4 / +86.4
+     - 0
+     - +11.9 / +12.3 (FF)
+     - 0 after detailed routing; none in the ECO route
+     - 0
+     - 33,900 / 32,114
+     - 5,085 / 6,012
+     - Interrupt mask by a metal-only ECO of the top

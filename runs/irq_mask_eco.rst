@@ -7,7 +7,7 @@ cases, the constraints, the flow and the two levels' sign-off configurations)
 is unchanged, so make rebuilds 1.2's databases, and the change is a set of
 patches and scripts in ``eco/irq_mask/``. Runs 29 and 30 are the ECO of
 commit f38cc12 on a copy of run 28's build folder (release 1.2, 91984a9),
-each followed by the sign-off of ``rld_top_irq_mask``; run 30 is the one with
+each followed by the sign-off of ``rld_top_irq_mask``. Run 30 is the one with
 the corrected frozen table, renewed with ``--record``.
 
 Start
@@ -86,8 +86,8 @@ free spares are 380 of 420, 22 groups whole, among them groups 22, 23, 26 and
 netlist and compares the nine registers' next states, a closed clock gate
 taken as holding the state, with the new netlist's on 8,192 random states:
 all agree, and a list with the mask's two tie taps of stream 0 swapped fails
-(``make test-eco-derive``). This is not a proof; sign-off's equivalence check
-is.
+(``make test-eco-derive``). This is not a proof, which sign-off's equivalence
+check gives.
 
 No hold buffer was needed: the worst hold slack into the patch's registers is
 34.9 ps at FF.
@@ -265,6 +265,33 @@ Hold at FF is 12.3 ps at the top in sign-off (12.4 ps in the flow's report) and
 11.9 ps flat, as in 1.2. The port table's least spare is 191.1 ps late and
 11.5 ps early (188.9 and 11.7 ps in 1.2).
 
+Release run (run 31)
+--------------------
+
+Run 31 is ``make release`` on a clean checkout of a07c37e beside the locked
+files, with an empty build folder. It took 98 minutes. Both levels of 1.2
+were rebuilt from the sources, all 26 DEF files equal run 28's, and the start
+check found the top's final DEF and GDS equal to their 1.2 digests. The
+derivation's check, the mask cases on both RTLs, the ECO (whose final DEF
+equals run 30's byte for byte), the own checks of both releases, the hand-off
+views of 1.2 and 1.3 with flat timing and read-back, and the partition's
+views against their 1.2 digests passed, and the sign-off command gave:
+
+.. code-block:: text
+
+  SIGNOFF PASS rld_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rld_top_irq_mask: 31 passed; not applicable: antenna, rebuilt, faults
+  IR SUM VDD: 0.430 (rld_part) + 1.577 (rld_top_irq_mask) = 2.006 % of the supply, at most 3: pass
+  IR SUM VSS: 0.430 (rld_part) + 2.174 (rld_top_irq_mask) = 2.604 % of the supply, at most 3: pass
+
+Every sign-off figure of both levels repeated run 30's and run 28's, the
+simulation times aside, so the README and the integration notes, which took
+their figures from run 30, stand for the release. The continuous-integration
+run (``.ci/run``) on a clean checkout of f38cc12 with an empty HOME passed in
+12.3 minutes while run 30 shared the machine; the ECO configuration's design
+and bench checks took 42 s of it.
+
 Open
 ----
 
@@ -277,7 +304,7 @@ Open
 - The bench checks the mask's timing against the configuration's 64-cycle
   window, not against the edge on which it changes, which the ports do not
   show. The one-cycle ``irq`` of DR-19 is still caught.
-- The patch derivation compares next states on random states; only sign-off's
-  equivalence check proves the result.
+- The patch derivation compares next states on random states, and only
+  sign-off's equivalence check proves the result.
 - The new wires slow the clock by about 4.7 ps at SS through coupling, which
   neither the frozen clock tree key nor the held wiring prevents.

@@ -33,7 +33,7 @@ draws the routed partition ([doc/images](doc/images/rld_part_routed.png)).
 | 1.0 | 65ff471 | 224.424 x 383.67 um, 86,104.8 um2 | first release: both levels signed off under the release bars (run 21) |
 | 1.1 | 86220db | 212.328 x 383.67 um, 81,463.9 um2 | the top's area recovered from the spine; the partition, the RTL, the benches, the ports and their budgets unchanged (run 25) |
 | 1.2 | 91984a9 | 212.328 x 383.67 um, 81,463.9 um2 | spare cells at both levels, the top's cells out of the gap, 10 ps of hold at FF; the RTL, the benches, the constraints, both outlines and every pin unchanged (run 28) |
-| 1.3 | this state of the repository | 212.328 x 383.67 um, 81,463.9 um2 | interrupt mask (configuration bit 5) in metal alone on 1.2's top, with 40 of its spare cells; the partition, its views, the base layers of the top and every pin unchanged |
+| 1.3 | a07c37e | 212.328 x 383.67 um, 81,463.9 um2 | interrupt mask (configuration bit 5) in metal alone on 1.2's top, with 40 of its spare cells; the partition, its views, the base layers of the top and every pin unchanged (run 31) |
 
 Each release is named by its commit; the repository holds no release tags.
 Releases 1.0, 1.1 and 1.2 build from their commits with `make release` (runs
@@ -88,19 +88,26 @@ budgets and the route.
 
 ## Status
 
-**Release 1.3** is this state of the repository. Run 30 made the interrupt
-mask's ECO with f38cc12 on release 1.2's top, rebuilt to its digests, and the
-sign-off command gave SIGNOFF PASS on `rld_top_irq_mask` with the lock,
-frozen, goal and levels checks, equivalence of the ECO's netlist with the
-patched RTL resynthesized included, and wrote its figures to
-`runs/signoff.csv`. The frozen check found the cells, fill, clock tree, pins,
-pin order, outline, ports and the supply metals above M7 unchanged, with no
-cell added, removed or moved and 91 nets rerouted, the patch list's count.
+**Release 1.3** is commit a07c37e. Run 31 is `make release` on a clean
+checkout of it, beside the locked files and with an empty build folder: both
+levels of 1.2 were rebuilt from the sources, the top's final DEF and GDS
+equal to their 1.2 digests, the ECO was applied, and the sign-off command
+gave SIGNOFF PASS on `rld_part` and on `rld_top_irq_mask` under the release
+bars, the lock, frozen, record, goal and levels checks and equivalence of the
+ECO's netlist with the patched RTL resynthesized included. Run 31 repeated
+every figure of run 30, the ECO of f38cc12 on a copy of run 28's build, from
+which the release commit's own README took them; the commits after a07c37e
+add the release run's records and change no input of the build.
+
+The frozen check found the cells, fill, clock tree, pins, pin order, outline,
+ports and the supply metals above M7 unchanged, with no cell added, removed
+or moved and 91 nets rerouted, the patch list's count.
 The mask's cases fail on the 1.2 RTL and pass on the patched copy, flat timing
 with the ECO's top meets setup and hold in both modes with every partition
 port within its 1.0 budget, hold at FF is 12.3 ps at the top and 11.9 ps
 flat, and every own check on the ECO's final netlist passes. The partition is
-release 1.2's, signed off in run 28, with its views equal to 1.2's digests.
+release 1.2's, signed off again in run 31, with its views equal to 1.2's
+digests.
 `signoff/pending` is empty.
 
 **Release 1.2** is commit 91984a9, signed off under the release bars in run
