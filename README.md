@@ -166,6 +166,7 @@ the period at both levels.
 | `doc/` | the plan, the interface, the design review and integration notes |
 | `runs/` | table and records of the runs |
 | `tools/` | the tool bindings: which installed tool runs each step |
+| `eco/` | release 1.3's interrupt-mask ECO, kept outside the build (see below) |
 
 ## Building and testing
 
@@ -206,3 +207,11 @@ command's release bars. The views are listed in the Leland-RLD integration
 notes, section Hand-off views. Both run outside CI. `make route-trials` runs
 the top's global-route trials by spine width (see the record on the area of
 the top).
+
+Release 1.3's interrupt-mask ECO stays in the tree, outside the build and CI:
+its patches, patch list and layout scripts in `eco/irq_mask/`, with
+`scripts/eco_derive.py`, `scripts/layout_digest.py`,
+`designs/rld_top_irq_mask.json`, `signoff/rld_top_irq_mask.toml` and its
+limits, and the start digests `runs/top_1.2.sha256`. They run at commit
+a07c37e (release 1.3), whose Makefile includes them; the make files of later
+commits do not.
