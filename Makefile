@@ -133,7 +133,7 @@ CHECKS = build/signoff
 # the sign-off command's eight and a short job fit the machine's cores.
 CI_JOBS = 3
 CI_STEPS = ci-model ci-function ci-flow test-ci-checks equivalence-part check-floorplan test-check-floorplan ci-early \
-  check-spares-stitch test-check-spares test-skim-chain
+  check-spares-stitch test-check-spares test-skim-chain test-busy-gaps
 .PHONY: ci ci-model ci-function ci-early
 ci:
 	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target $(CI_STEPS)
@@ -210,6 +210,7 @@ include flow/rld_top/stages.mk
 include flow/rld_top/trials.mk
 include flow/handoff.mk
 include tests/skim_chain/skim_chain.mk
+include tests/busy_gaps/busy_gaps.mk
 
 # the whole sign-off from the sources: both levels to GDS with the project's own checks and hand-off views with flat
 # timing, the sign-off command on each level, and the sum of both levels' IR drop. The partition is signed off first,

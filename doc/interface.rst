@@ -195,7 +195,9 @@ of the RTL from release 1.4 on. In earlier releases bit 5 is reserved.
 The status bits and ``irq`` are registered, and show a transfer's effect at
 most 4 cycles after that transfer. A configuration packet's enables, mask and
 clears take effect at most 64 cycles after the later of its last beat's acceptance
-and the TLAST transfer of the stream's previous data packet. ``stat_busy`` falls at most 16 cycles after
+and the TLAST transfer of the stream's previous data packet. A data packet keeps ``stat_busy``
+high from its first beat's acceptance until its TLAST beat is sent, whether or not anything of it is held in the
+block between its beats. ``stat_busy`` falls at most 16 cycles after
 the stream's last egress beat, once the stream has no accepted input left.
 
 Throughput
@@ -338,9 +340,10 @@ after the last item is presented, whichever is later.
 
 A packet can leave the partition without work before its last beat arrives,
 when every run received so far has been decoded and sent and its rows are
-free, so ``st_busy`` can be low inside a packet. The spine's ``stat_busy``
-stays high meanwhile, because the packer holds the packet's latest values
-until the packet's end is known.
+free, or when its runs so far were dropped by an error, so ``st_busy`` can be
+low inside a packet. The spine's ``stat_busy`` stays high meanwhile, because
+the spine counts the stream's data packet as open from its first beat's
+acceptance until its last beat's.
 
 Reset
 ~~~~~

@@ -221,8 +221,12 @@ Status and reset (``rld_status``, ``rld_reset_pipe``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``stat_done`` and ``stat_error`` are set when a TLAST beat is transferred, and
-cleared by configuration items. ``stat_busy`` is the OR of the partition's
-``st_busy``, its outstanding credits, its egress link, FIFO and packer.
+cleared by configuration items. ``stat_busy`` is the OR of the stream's beats held
+in R1 and the stations, its outstanding credits, its open data packet (first
+beat accepted, last beat not), the partition's ``st_busy``, and the stream's
+egress link, FIFO and packer. The open packet keeps the stream busy between
+the beats of a packet of which the partition and the packer hold nothing, such
+as one whose runs so far were all dropped by an error.
 Status and ``irq`` are registered at the north edge, in the strip beside their ports (from release 1.4; in
 releases 1.2 and 1.3 they stood in the spine at y 117 to 152 um, between the south pair's egress queues and the
 packers).

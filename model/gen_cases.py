@@ -632,6 +632,49 @@ def case_packet_ends():
     return phases
 
 
+# packets that fail in their first run, so that they give no value, with their beats tens of cycles apart: the
+# stream stays busy from its first beat until the packet's TLAST beat is sent, though neither the partition nor the
+# packer holds anything of it between beats
+def first_run_error(rng, kind, beats):
+    if kind == 0:
+        # patch width 64 (code 31) and patch gap width 8
+        header = bytes([0x8E, 0x09, 0x1F, 0xE1])
+    elif kind == 1:
+        gap_width = rng.choice((1, 4))
+        header = bytes([0x80 | (4 << 1), 0x13, (1 << 5) | 31, ((gap_width - 1) << 5) | 2])
+    else:
+        # a delta base varint with no last byte within ten bytes
+        header = bytes([0xC0 | (3 << 1), 0x09]) + bytes(0x80 | rng.getrandbits(7) for _ in range(10))
+    size = beats * m.BEAT_BYTES - rng.randint(0, m.BEAT_BYTES - 4)
+    packet = m.Packet(header + bytes(rng.getrandbits(8) for _ in range(size - len(header))))
+    for signed in (False, True):
+        if m.decode_packet(packet.payload, signed) != ([], True):
+            raise AssertionError("the packet must fail in its first run")
+    return packet
+
+
+def case_busy_gaps():
+    rng = random.Random(1801)
+
+    # stream 0 alone: one such packet of four beats, the last three 30 cycles apart
+    lead = m.Packet(bytes([0x8E, 0x09, 0x1F, 0xE1]) + bytes([0x55]) * (3 * m.BEAT_BYTES))
+    lead_gaps = iter((12, 0, 29, 29))
+    phases = [({0: [lead]}, lambda: next(lead_gaps))]
+
+    # then every stream, such packets of every kind between clean ones
+    streams = {}
+    for stream in range(4):
+        signed = stream in SIGNED_STREAMS
+        packets = [m.config_packet(m.CFG_SIGNED if signed else 0)]
+        for kind in (0, 1, 2):
+            packets.append(first_run_error(rng, kind, rng.randint(2, 5)))
+            packets.append(m.data_packet(mixed_runs(rng, rng.randint(10, 40), signed), signed))
+        packets.append(first_run_error(rng, rng.randrange(3), rng.randint(2, 5)))
+        streams[stream] = packets
+    phases.append((streams, lambda: rng.randint(15, 50)))
+    return phases
+
+
 # partition cases
 
 # the partition bench plays the spine for one stream. it reads the transfers
@@ -881,6 +924,7 @@ CASES = {
     "packet_ends": case_packet_ends,
     "window": case_window,
     "reset": case_reset,
+    "busy_gaps": case_busy_gaps,
 }
 
 

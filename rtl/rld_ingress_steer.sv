@@ -15,6 +15,7 @@ module rld_ingress_steer (
   output logic [3:0] take_row,
   output logic [3:0] take_entry,
   output logic [3:0] held,
+  output logic [3:0] data_open,
   output logic [3:0] in_valid,
   output logic [255:0] south_data,
   output logic south_last,
@@ -147,5 +148,8 @@ module rld_ingress_steer (
 
   assign in_valid = {north_valid[1], station_valid[2], north_valid[0], station_valid[0]};
   assign held = ({4{beat_valid}} & dest_select) | station_valid | {north_valid[1], 1'b0, north_valid[0], 1'b0};
+
+  // streams with a data packet whose first beat has been taken and whose last beat has not
+  assign data_open = in_packet & ~config_packet;
 
 endmodule

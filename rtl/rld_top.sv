@@ -36,6 +36,7 @@ module rld_top (
   logic [3:0] take_row;
   logic [3:0] take_entry;
   logic [3:0] ingress_held;
+  logic [3:0] data_open;
   logic [3:0] credit_idle;
   logic [3:0] in_valid;
   logic [255:0] south_data;
@@ -118,6 +119,7 @@ module rld_top (
     .take_row(take_row),
     .take_entry(take_entry),
     .held(ingress_held),
+    .data_open(data_open),
     .in_valid(in_valid),
     .south_data(south_data),
     .south_last(south_last),
@@ -235,13 +237,14 @@ module rld_top (
     .m_axis_tdest(m_axis_tdest)
   );
 
-  // busy of the ingress side, carried north in two stages
+  // busy of the ingress side, carried north in two stages: beats held on the way, rows and entries not yet
+  // returned, and open data packets, which keep a stream busy while none of the other terms holds anything
   always_ff @(posedge clk) begin
     if (rst_south) begin
       ingress_busy <= '0;
       ingress_busy_station <= '0;
     end else begin
-      ingress_busy <= ingress_held | ~credit_idle;
+      ingress_busy <= ingress_held | ~credit_idle | data_open;
       ingress_busy_station <= ingress_busy;
     end
   end

@@ -1,8 +1,9 @@
-# The partition's port budgets are a contract that its timing views do not carry: a view asks 46 ps of setup at
-# in_data, where the budget gives the outside 650 ps. The top's layout stages therefore bound every path between a
-# top register and a partition pin to the pin's budget, less 40 ps for the spread of the registers' clocks about the mean, so
-# that placement and repair keep those paths short; sign-off's constraints stay as they are, and flat timing judges
-# the budgets themselves. The budgets are read from the partition's own constraints in functional mode.
+# The partition's port budgets are a contract that its timing views do not carry: a view asks at in_data only the
+# setup of the register behind it, where the budget gives the outside 550 ps. The top's layout stages therefore bound
+# every path between a top register and a partition pin to the pin's budget, less 40 ps for the spread of the
+# registers' clocks about the mean, so that placement and repair keep those paths short; sign-off's constraints stay
+# as they are, and flat timing judges the budgets themselves. The budgets are read from the partition's own
+# constraints in functional mode.
 set budget_margin 40
 set reader [interp create]
 set saved_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : ""}]
