@@ -103,10 +103,13 @@ is always zigzag decoded, and a delta width code of 0 means a fixed delta with
 no delta bits. A patched-base value is the base plus the data value with its
 patch placed above the data width, and a patch whose position lies at or
 beyond the run's length is ignored. Patch bits that would land above bit 63
-are dropped. A patch list that ends on a continuation entry (gap 255, patch 0)
-applies no further patch, and an entry with gap 0 after the first ends the
-list. A delta run of one value gives its base value alone, whatever its width
-code.
+are dropped. Each patch list entry takes the next width of the ORC width table
+at or above the patch gap width plus the patch width. A patch list of length 0
+applies no patch. A patch list that ends on a continuation entry (gap 255,
+patch 0) applies no further patch, and an entry with gap 0 that follows a
+patch ends the list; one that follows a continuation entry applies its patch
+255 values past the previous patch. A delta run of one value gives its base
+value alone, whatever its width code.
 
 Configuration byte
 ~~~~~~~~~~~~~~~~~~
@@ -156,10 +159,11 @@ Errors
 
 A packet has an error when a run header or run crosses the packet's end, when
 a patched-base run has a patch gap width plus patch width above 64, or when a
-delta header's varint has no last byte within 10 bytes. The values of the runs
-before the faulty run are sent. The faulty run and the rest of the packet are
-dropped, the output packet ends there with TLAST, and ``stat_error[s]`` is set
-with it. Decoding resumes at the next packet.
+delta header's varint has no last byte within 10 bytes. A varint whose tenth
+byte is its last is read, and its bits above bit 63 are dropped. The values of
+the runs before the faulty run are sent. The faulty run and the rest of the
+packet are dropped, the output packet ends there with TLAST, and
+``stat_error[s]`` is set with it. Decoding resumes at the next packet.
 
 Status and interrupt
 --------------------
@@ -167,7 +171,9 @@ Status and interrupt
 =========== =============================================================================
 Output      Behaviour
 =========== =============================================================================
-stat_busy   high while the stream has an accepted beat whose output has not all been sent
+stat_busy   high while the stream has an accepted beat whose output has not all been sent, and
+            from a configuration packet's acceptance until its enables, mask and clears
+            take effect
 stat_done   set when the TLAST beat of a data packet of the stream is sent
 stat_error  set when the TLAST beat of a data packet with an error is sent
 irq         high while any stream has a pending done or error interrupt that its mask lets through
@@ -194,11 +200,13 @@ of the RTL from release 1.4 on. In earlier releases bit 5 is reserved.
 
 The status bits and ``irq`` are registered, and show a transfer's effect at
 most 4 cycles after that transfer. A configuration packet's enables, mask and
-clears take effect at most 64 cycles after the later of its last beat's acceptance
-and the TLAST transfer of the stream's previous data packet. A data packet keeps ``stat_busy``
+clears take effect at the status outputs and ``irq`` at most 64 cycles after the later of its last beat's
+acceptance and the TLAST transfer of the stream's previous data packet. A data packet keeps ``stat_busy``
 high from its first beat's acceptance until its TLAST beat is sent, whether or not anything of it is held in the
-block between its beats. ``stat_busy`` falls at most 16 cycles after
-the stream's last egress beat, once the stream has no accepted input left.
+block between its beats. ``stat_busy`` falls at most 16 cycles after the stream's last egress beat, once the
+stream has no accepted input left. The rows of an error packet's dropped remainder count as accepted input until
+its partition returns them, one a cycle after the packet's end, so ``stat_busy`` can fall later than 16 cycles
+after the TLAST beat, the more so when error packets follow one another.
 
 Throughput
 ----------
@@ -210,9 +218,13 @@ more, counted as its values over the cycles from its first beat to its last
 inclusive, when its partition holds no other work and no data beat of its
 stream arrives until its last beat has been sent. Data beats arriving in that
 time slow the run, because each one takes all four banks of the partition for
-a cycle. The bound holds while the egress is stalled for no more than a few
-cycles at a time, since such a packet needs only one egress beat in eight
-cycles.
+a cycle. Such a packet needs only one egress beat in eight
+cycles. The bound holds while a beat of the packet, once ready, waits at most
+three cycles in a row at the egress, where cycles in which the egress is
+stalled and cycles in which it sends another stream's beat count alike: the
+stream alone with stalls of up to two cycles at a time meets it, and so do
+three other streams sending with the egress always ready. Three other
+streams sending with the egress ready two cycles in four do not.
 
 Reset
 -----
@@ -224,8 +236,13 @@ edges after the edge that samples ``rst_n``.
 
 * ``s_axis_tready`` is low in the cycle after the first edge that samples
   ``rst_n`` low, and stays low until 4 edges after the first edge that
-  samples ``rst_n`` high. After that edge it is high while every partition
-  has room.
+  samples ``rst_n`` high. After that edge, ``s_axis_tready`` in the cycle
+  after edge ``e`` is high only when every partition has at least two free
+  stream-buffer rows and two free packet-queue entries, counting the beats
+  accepted up to edge ``e-1`` and the credits returned to the spine, with a
+  beat accepted on edge ``e-1`` counted as one row and one entry whatever it
+  holds. With the egress held, a partition therefore takes 255 or 256 rows
+  and 15 or 16 packet ends and configuration tokens before the ingress stops.
 * ``m_axis_tvalid`` is low in the cycle after the first edge that samples
   ``rst_n`` low and stays low until the block has new output.
 * A reset discards every beat, value, status bit and configuration in the
@@ -271,7 +288,7 @@ Port              Dir   Width Use
 clk               in    1     core clock
 rst_n             in    1     reset from the spine's reset pipeline, active low
 in_valid          in    1     a beat or a configuration token
-in_data           in    256   beat bytes, or the configuration byte in bits 7:0
+in_data           in    256   beat bytes, byte ``b`` in bits ``8b+7:8b``, or the configuration byte in bits 7:0
 in_last           in    1     last beat of a data packet
 in_bytes          in    6     valid bytes of a last beat, 0 to 32
 in_config         in    1     the transfer is a configuration token
@@ -337,6 +354,10 @@ held work in the cycle before. A transfer taken on edge ``t`` raises
 ``st_busy`` from the cycle after edge ``t+1``. When the work runs out,
 ``st_busy`` falls one cycle after the last credit is returned or two cycles
 after the last item is presented, whichever is later.
+
+The rows of an error packet's dropped remainder are returned after the
+packet's end item has been presented, one a cycle, so ``in_credit`` and
+``st_busy`` can go on after that item.
 
 A packet can leave the partition without work before its last beat arrives,
 when every run received so far has been decoded and sent and its rows are

@@ -192,9 +192,15 @@ becomes a token with its byte 0, and the packet's other beats are dropped.
 
 Each partition has two credit counters in the spine, 256 rows and 16
 packet-queue entries, decremented when a beat is accepted and incremented by
-``in_credit`` and ``in_token_credit``. ``s_axis_tready`` is a register, high
-only while every partition can take the largest beat (one row and one entry)
-after the beats accepted in the cycle are counted.
+``in_credit`` and ``in_token_credit``. ``s_axis_tready`` is a register. In the cycle after
+edge ``e`` it is high only when every partition has at least two free rows and
+two free entries, counting the beats accepted up to edge ``e-1`` and the
+credits returned to the spine, with a beat accepted on edge ``e-1``, still in
+R1 and not yet counted, taken as one row and one entry whatever it holds. The
+two are for the beat that may be accepted on edge ``e`` while the register is
+loaded and the beat that its value admits. With the egress held, a partition
+therefore takes 255 or 256 rows and 15 or 16 packet ends and configuration
+tokens before the ingress stops.
 
 Egress (``rld_egress_link``, ``rld_egress_fifo``, ``rld_packer``, ``rld_egress_arbiter``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -691,11 +697,26 @@ delta         25%      32 to 512        0 (fixed) to 12 bits
 
 A run that would pass the packet's 1,024 values is cut to fit: a short repeat
 cut below three values is sent as a direct run, and a delta run cut to one
-value as a fixed delta. The generated cases come to 1.24 compressed bytes a
-value, so the four streams together need about 8 bytes of the ingress's 32 a
-cycle at the goal of 0.55 values a lane and
-cycle (6.6 values a cycle for twelve lanes), well within what the shared
-ingress supplies. Egress is always ready in this run. The window starts at
+value as a fixed delta. Values are drawn uniformly over their width (signed
+values over the signed range). A patched-base run has a base of 1 to 5 bytes,
+its patches at distinct positions drawn uniformly, a patch width drawn from
+the ORC widths of at most 24 bits that keep data and patch within 64 bits,
+and the least patch gap width that holds its widest gap. A delta run's delta
+base is drawn from 1 to 2 to the power of the larger of its width and 4, with
+either sign, and its base from -2^31 to 2^31 when signed, else from the
+run's length times 2 to the power of (that larger width plus one) up to
+2^40, so that falling runs stay above zero.
+
+The workload is exactly the generated case ``workload``: the case generator
+``model/gen_cases.py`` draws it from seed 101, and the bytes outside TKEEP
+from seed 9000. The source presents the case's beats in their recorded order,
+one beat of each stream in turn while each has beats left, each as soon as
+``s_axis_tready`` allows, with no idle cycle, and the egress is always ready.
+The figure belongs to that case set and that source: the same beats in
+another order, or with idle cycles at the source, give another figure. The
+case comes to 1.24 compressed bytes a value, so the four streams together need
+about 8 bytes of the ingress's 32 a cycle at the goal of 0.55 values a lane
+and cycle (6.6 values a cycle for twelve lanes). The window starts at
 the first egress beat and ends at the last, and the figure is the values sent
 divided by twelve lanes and the cycles of the window.
 
