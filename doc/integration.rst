@@ -8,15 +8,65 @@ the partition ``rld_part`` are placed at the corners around a spine of
 at the north edge. The ports and their behaviour are specified in the
 Leland-RLD interface, and the design behind them in the Leland-RLD plan.
 
-This is release 1.4, the 1.2 GHz grade. Both levels are laid out anew at
-833 ps from RTL that carries release 1.3's interrupt mask, with the outlines,
-ports, signal pins, pin order and spare groups of the earlier releases. Release 1.4
-is commit 73ccebb, signed off under the release bars in run 41, ``make
-release`` on a clean checkout of it. The figures below come from run 40, the
-build of both levels with their own checks, hand-off views, flat timing and
-sign-off, which run 41 repeated, unless a row names another run. Release
-1.3 (commit a07c37e) is the 1.06 GHz grade at 943 ps. Run numbers refer to the
-project's table of runs.
+This is release 1.5, the 1.2 GHz grade with ``stat_busy`` held high between
+the beats of a data packet whatever the block holds of it. Its top is laid out
+anew at 833 ps from the mended RTL; the partition and its views, the outlines,
+ports, pins, pin order, budgets and spare groups are release 1.4's. Release
+1.5 is the commit that carries this paragraph, signed off under the release
+bars in run 43, ``make release`` on a clean checkout of it. The figures below
+come from run 42, the build of both levels with their own checks, hand-off
+views, flat timing and sign-off, unless a row names another run. Release 1.4
+(commit 73ccebb) is the same grade without the mend, and release 1.3 (commit
+a07c37e) the 1.06 GHz grade at 943 ps. Run numbers refer to the project's
+table of runs.
+
+Release 1.5 against 1.4
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - ``stat_busy`` inside a data packet
+     - can fall between beats when the packet's runs so far were all dropped
+       by an error
+     - high from the first beat's acceptance until the TLAST beat is sent
+   * - Partition and its views
+     - run 34
+     - the same files (digests of release 1.4)
+   * - Pins, pin order, outlines, budgets, constraints
+     - as listed for 1.4
+     - unchanged
+   * - Setup at SS, top and flat
+     - +5.1 and +0.1 ps
+     - +12.0 and +2.4 ps
+   * - Hold at FF, top and flat
+     - +14.0 and +11.7 ps
+     - +12.5 and +11.7 ps
+   * - Least spare of the partition budgets, late and early
+     - 87.0 and 19.8 ps
+     - 54.7 and 15.3 ps
+   * - Top cells, synthesized and placed
+     - 20,955 and 36,107
+     - 20,923 and 34,912
+   * - Port registers from their mean, top
+     - 13.4 ps
+     - 17.4 ps
+   * - Power on the workload, block
+     - 236.1 mW
+     - 235.2 mW
+   * - IR drop VDD and VSS, top; sums
+     - 1.07% and 1.38%; 1.52% and 1.84%
+     - 1.08% and 1.40%; 1.54% and 1.85%
+
+A unit that holds 1.4's views takes 1.5's top views (GDS, netlist,
+parasitics and constraints); the partition's views are the same files. No
+port, pin or timing requirement at the block's edge changes. A controller that
+polls ``stat_busy`` to learn that a stream has drained sees it low only once
+the stream's last accepted data packet has been sent, also when that packet
+fails in its first run and its beats arrive slowly.
 
 Release 1.4 against 1.3
 -----------------------
@@ -253,36 +303,36 @@ arrival at the top's port registers.
      - SS
      - FF
      - Run
-   * - Insertion delay from ``clk``, mean of the top's 901 port registers
-     - 295.7 ps
-     - 188.5 ps
-     - 40
-   * - Mean of the port registers in the south half (311) and the north
-       half (590) of the die
-     - 297.2 and 295.0 ps
-     - 186.7 and 189.4 ps
-     - 40
+   * - Insertion delay from ``clk``, mean of the top's 900 port registers
+     - 301.1 ps
+     - 196.4 ps
+     - 42
+   * - Mean of the port registers in the south half (312) and the north
+       half (588) of the die
+     - 303.7 and 299.7 ps
+     - 198.2 and 195.5 ps
+     - 42
    * - Largest distance of a port register from the mean
-     - 12.3 ps
-     - 7.6 ps
-     - 40
+     - 13.1 ps
+     - 9.5 ps
+     - 42
    * - Latency at the clock pins of ``u_part0``, ``u_part1``, ``u_part2``,
        ``u_part3``
-     - 159.6, 170.5, 159.5, 170.3 ps
-     - 102.6, 110.8, 102.4, 110.6 ps
-     - 40
+     - 173.3, 169.2, 173.1, 169.2 ps
+     - 116.1, 112.1, 115.9, 112.0 ps
+     - 42
    * - Flat, mean arrival at the top's registers
-     - 314.9 ps
-     - 209.1 ps
-     - 40
+     - 305.3 ps
+     - 198.3 ps
+     - 42
    * - Flat, mean arrival at each partition's registers
-     - 333.0 to 344.8 ps
-     - 219.0 to 221.9 ps
-     - 40
+     - 325.8 to 330.3 ps
+     - 210.3 to 214.7 ps
+     - 42
 
 The port registers stay within the plan's 30 ps of their mean at both
-corners. In flat timing the top's registers span 34.4 ps of clock arrival and
-each partition's registers 25.2 ps at SS (run 40).
+corners. In flat timing the top's registers span 29.1 ps of clock arrival and
+each partition's registers 25.2 ps at SS (run 42).
 
 Reset
 -----
@@ -313,9 +363,9 @@ these edges on M1, M2, M6 and M8, where the rails and straps end, and the
 shapes on the east edge lie at the same heights and on the same nets as those
 on the west edge. Neighbours in R0 or MY therefore meet shapes of their own
 net. The pins below, those of release 1.1, are counted on the routed top of
-run 24, and every pin of run 26 equals them. In release 1.4 every signal pin
+run 24, and every pin of run 26 equals them. From release 1.4 every signal pin
 is still release 1.1's; the top's VDD and VSS pins are its M9 straps, which
-stand 10 um apart from release 1.4.
+stand 10 um apart from release 1.4, and release 1.5 keeps every pin of 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +399,8 @@ The budgets below are the delay that the outside may use, counted from the
 mean clock arrival at the top's port registers. Every input is driven by a
 BUFx4_ASAP7_75t_R and every output loads 5 fF. The early budget of every port
 is 0 ps. With these budgets the top's worst slack at 833 ps, port paths
-included, is 5.1 ps for setup and 14.0 ps for hold over both modes and
-every corner (run 40).
+included, is 12.0 ps for setup and 12.5 ps for hold over both modes and
+every corner (run 42).
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +458,9 @@ all four placements, are set out in the Leland-RLD plan, section Budgets, and
 delivered as ``budgets.csv`` with the flat slack of every port in
 ``port_table.csv``. From release 1.4 every functional port gives the outside
 550 ps (650 ps on the ingress and 566 ps elsewhere in releases 1.0 to 1.3),
-and in run 40 the least spare budget over all 840 port rows was 87.0 ps
-late and 19.8 ps early (188.9 and 11.7 ps at 943 ps in run 26).
+and in run 42 the least spare budget over all 840 port rows was 54.7 ps
+late and 15.3 ps early (87.0 and 19.8 ps in release 1.4, run 40; 188.9 and
+11.7 ps at 943 ps in run 26).
 
 Layers
 ------
@@ -426,8 +477,8 @@ time that coupling itself. M8 and M9 carry power only.
 Power and IR drop
 -----------------
 
-On the testbench's workload at the typical corner the block draws 236.1 mW
-at 833 ps (run 40; 218.5 mW at 943 ps in 1.3). Each partition counts with the
+On the testbench's workload at the typical corner the block draws 235.2 mW
+at 833 ps (run 42; 236.1 mW in 1.4, 218.5 mW at 943 ps in 1.3). Each partition counts with the
 53.2 mW of its own testbench's workload, of which 40.9 mW is its nine
 memories, so the four partitions account for 212.7 mW of the block's
 figure. The partition's own workload run has the ingress to itself, so its
@@ -461,19 +512,19 @@ drop, which must stay within its 2.2%.
      - 0.8%
      - 0.46%
      - 0.46%
-     - 34
+     - 42
    * - ``rld_top``
      - the bump model
      - 2.2%
-     - 1.07%
-     - 1.38%
-     - 40
+     - 1.08%
+     - 1.40%
+     - 42
    * - both levels
      -
      - 3%
-     - 1.52%
-     - 1.84%
-     - 40
+     - 1.54%
+     - 1.85%
+     - 42
 
 Every drop in this table is an estimate, because it rests on the memories'
 typical-only views. With release 1.3's grid the top's drop at 833 ps would be
@@ -492,7 +543,7 @@ top's chains, and bits ``8p+4`` to ``8p+11`` are chains 0 to 7 of
 ``u_part<p>``. The chains are stitched by location in the layout flow, with
 the spare flops in them, and ordered again once the clock tree is built, in
 stretches of 32 flops by falling clock arrival, so that few shift paths
-capture later than they launch. Their lengths in run 26 are given below.
+capture later than they launch. Their lengths in run 42 are given below.
 
 .. list-table::
    :header-rows: 1
@@ -503,11 +554,11 @@ capture later than they launch. Their lengths in run 26 are given below.
      - Output inverted
    * - 0 to 2
      - top
-     - 2,337
+     - 2,345
      - yes
    * - 3
      - top
-     - 2,338
+     - 2,346
      - no
    * - ``8p+4``, ``8p+6``, ``8p+8``, ``8p+10``
      - partition ``p``
@@ -593,7 +644,9 @@ wiring alone, on spare cells. The frozen design stays as it is, so that make
 rebuilds the taped-out databases, and the change is a folder of its own under
 ``eco/`` with the parts below. Release 1.3's change, the worked case, stands
 in its own commit (a07c37e); release 1.4 folds it into the RTL and keeps the
-spare groups free.
+spare groups free. Its folder ``eco/irq_mask/`` and the scripts, configuration
+and digests that it uses stay in the tree outside the build and CI, and run at
+that commit.
 
 - Patches to a copy of the RTL, the model and the benches, which make applies
   (``make eco-tree``), and cases of their own under ``tests/cases/``. The new
@@ -677,7 +730,8 @@ Hand-off views
 databases in ``build/handoff/``.
 
 Release 1.3's views came from its ECO's own hand-off (``make eco-handoff``
-at commit a07c37e). Release 1.4's are those of ``make handoff`` on the head.
+at commit a07c37e). Release 1.4's and 1.5's are those of ``make handoff`` on their commits; 1.5's
+partition views are 1.4's files.
 
 .. list-table::
    :header-rows: 1

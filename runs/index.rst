@@ -476,3 +476,14 @@ cause and the fix of each run that decided something.
      - 34,883 / 36,107
      - 5,178 / 6,317
      - The 1.2 GHz speed grade
+   * - 42
+     - both levels
+     - 51820c4: ``stat_busy`` counts each stream's open data packet; both levels built from an empty folder, the partition equal to release 1.4's, the top placed and routed anew, own checks, hand-off views, flat timing, sign-off of both levels with ``--record`` on ``rld_top``
+     - +21.7 / +12.0
+     - 0
+     - +11.6 / +12.5 (FF)
+     - 0 after global routing
+     - 0
+     - 34,883 / 34,912
+     - 5,178 / 6,217
+     - stat_busy between the beats of a packet

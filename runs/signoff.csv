@@ -19,18 +19,18 @@ rld_top,bench_lane_values_per_cycle,0.5566
 rld_top,bench_long_runs_values_per_cycle,0.381
 rld_top,bench_short_runs_values_per_cycle,0.3607
 rld_top,bench_single_run_values_per_cycle,1.0139
-rld_top,cell_area_um2,6316.65
+rld_top,cell_area_um2,6217.42
 rld_top,core_area_um2,81463.9
 rld_top,die_area_um2,81463.9
 rld_top,excepted_endpoints,72
 rld_top,exceptions,4
-rld_top,hold_slack_ns,0.01398
+rld_top,hold_slack_ns,0.012455
 rld_top,period_ns,0.833
-rld_top,power_mw,236.145
-rld_top,setup_slack_ns,0.005084
-rld_top,synth_cells,20955
+rld_top,power_mw,235.197
+rld_top,setup_slack_ns,0.011951
+rld_top,synth_cells,20923
 rld_top,timed_endpoints,43410
-rld_top,wire_length_um,469965
+rld_top,wire_length_um,440802
 rld_top_irq_mask,bench_cycles,7475
 rld_top_irq_mask,bench_lane_values_per_cycle,0.5566
 rld_top_irq_mask,bench_long_runs_values_per_cycle,0.381

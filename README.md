@@ -8,13 +8,15 @@ an 8 KB stream buffer, a run queue and a reorder buffer in nine SRAM macros. It
 is hardened once and placed four times around the spine of `rld_top`, the
 west pair as drawn and the east pair mirrored.
 
-Release 1.4 is the 1.2 GHz grade of the block, laid out anew at both levels
-from RTL that carries release 1.3's interrupt mask (configuration bit 5).
-Releases 1.0 to 1.3 are the 1.06 GHz grade (943 ps).
+Release 1.5 is the 1.2 GHz grade with `stat_busy` held high between the beats
+of a data packet, whatever the block holds of it; its top is laid out anew
+and its partition is release 1.4's. Release 1.4 is the 1.2 GHz grade laid out
+anew at both levels from RTL that carries release 1.3's interrupt mask
+(configuration bit 5). Releases 1.0 to 1.3 are the 1.06 GHz grade (943 ps).
 
 ![rld_top routed](doc/images/rld_top_routed.png)
 
-The routed top of release 1.4: the four partitions at the corners, the east
+The routed top of release 1.5: the four partitions at the corners, the east
 pair mirrored, and the spine of 28.068 um between them, where the ingress,
 the four returns and the top's logic run on M2 to M7 (M7 shown in pink). The
 gap between the pairs holds none of the top's cells, and the stripes over the
@@ -32,11 +34,23 @@ top's wires off the partitions. It is drawn by `make route-top`
 | 1.2 | 91984a9 | 212.328 x 383.67 um, 81,463.9 um2 | spare cells at both levels, the top's cells out of the gap, 10 ps of hold at FF; the RTL, the benches, the constraints, both outlines and every pin unchanged (run 28) |
 | 1.3 | a07c37e | 212.328 x 383.67 um, 81,463.9 um2 | interrupt mask (configuration bit 5) in metal alone on 1.2's top, with 40 of its spare cells; the partition, its views, the base layers of the top and every pin unchanged (run 31) |
 | 1.4 | 73ccebb | 212.328 x 383.67 um, 81,463.9 um2 | the 1.2 GHz grade at 833 ps: both levels laid out anew with the mask in the RTL, partition budgets of 550 ps, the egress queue's empty flag and head control field in registers, the top's north-edge registers at their ports, M8 and M9 at half pitch; both outlines, the signal pins and the spare groups unchanged (run 41) |
+| 1.5 | the commit of this row | 212.328 x 383.67 um, 81,463.9 um2 | `stat_busy` high for every accepted beat of a data packet until its TLAST beat is sent; the top laid out anew from that RTL; the partition and its views, both outlines, every pin, the constraints and the budgets unchanged (run 43) |
 
 Each release is named by its commit; the repository holds no release tags.
-Releases 1.0 to 1.4 build from their commits with `make release` (runs 21,
-25, 28, 31 and 41). From release 1.3's commit `make signoff-1.2` signs
+Releases 1.0 to 1.5 build from their commits with `make release` (runs 21,
+25, 28, 31, 41 and 43). From release 1.3's commit `make signoff-1.2` signs
 off 1.2's top as it stands.
+
+Release 1.5 mends `stat_busy`, which was the OR of what the ingress, the
+partition and the egress held of a stream: a data packet whose runs so far
+were all dropped by an error holds nothing between its beats, so the stream
+showed idle while the packet arrived. The spine now also counts each stream's
+open data packet, from its first beat's acceptance to its last beat's, which
+adds no register and no cycle. A generated case of such packets with their
+beats tens of cycles apart passes the top's testbench and fails on a copy
+without the new term (`make test-busy-gaps`). The record in
+[runs/](runs/busy_mend.rst) gives the fault, the mend, the test and the new
+top's figures.
 
 Release 1.4 shortens the cycle by 110 ps with the port delays unchanged in
 picoseconds. The trial at 833 ps found the partition within 5% of the period
@@ -66,19 +80,22 @@ partition ([runs/](runs/top_area.rst)).
 
 ## Status
 
-**Release 1.4** is commit 73ccebb. Run 41 is `make release` on a clean
-checkout of it, beside the locked files and with an empty build folder: both
-levels were built from the sources at 833 ps, every DEF equal to run 40's,
-and the sign-off command gave SIGNOFF PASS on `rld_part` and on `rld_top`
-under the release bars, the lock, record, goal (the period of at most
-0.833 ns among them) and levels checks included. Flat timing meets setup and
-hold in both modes with every partition port within its budget in all four
+**Release 1.5** is the commit that carries this paragraph. Run 42 is the
+build of commit 51820c4, whose inputs it keeps: both levels built from the
+sources at 833 ps, the partition equal to release 1.4's view for view, and
+the sign-off command gave SIGNOFF PASS on `rld_part` and on `rld_top`, the
+lock, goal (the period of at most 0.833 ns among them) and levels checks
+included, with the top's figures recorded. Flat timing meets setup and hold
+in both modes with every partition port within its budget in all four
 placements, every own check passes, the hand-off views were built and read
-back, and the IR sum of both levels is within 3% on each rail. Run 41
-repeated every figure of run 40, the build of commit 06bf50e, from which the
-figures below come; the commits after 73ccebb add the release run's records
-and change no input of the build.
+back, and the IR sum of both levels is within 3% on each rail. `make
+release` on a clean checkout of this commit is recorded in
+[runs/](runs/index.rst) as run 43.
 `signoff/pending` is empty.
+
+**Release 1.4** is commit 73ccebb, signed off under the release bars in run
+41; its `stat_busy` falls between the beats of a data packet whose runs so far
+were all dropped by an error.
 
 **Release 1.3** is commit a07c37e, the 1.06 GHz grade, signed off under the
 release bars in run 31.
@@ -87,51 +104,55 @@ Open, and listed in the records: DRC ran on a sample of windows and LVS traced
 metal without a device deck, a few RTL compare points rest on random
 simulation, every figure with the SRAMs rests on typical-only views, the
 partition's power is taken from its own workload with the ingress to itself,
-hold at FF is met with little to spare (11.6 ps in the partition, 14.0 ps at the top and 11.7 ps flat), the top's IR drop at
+hold at FF is met with little to spare (11.6 ps in the partition, 12.5 ps at the top and 11.7 ps flat),
+flat setup with 2.4 ps, the top's IR drop at
 placement could not be measured by sign-off, the spine's lower supply layers
-were left at 1.3's pitch, the top is 40% over its cell estimate, the
+were left at 1.3's pitch, the top is 39% over its cell estimate, the
 long-run and short-run throughput has no stated bound, and the skim unit's
-one-cycle chaining is seen by its own simulation alone, not by the workload.
+one-cycle chaining is seen by its own simulation alone, not by the workload,
+and the case of packets that fail in their first run runs in the project's own
+target, not among the bench's twelve runs that sign-off uses.
 
 ## Targets and results
 
-Figures come from run 40, the build of commit 06bf50e, and the partition's
-sign-off from run 34 (the same partition), unless the row says otherwise.
+Figures come from run 42, the build of commit 51820c4, unless the row says
+otherwise; the partition is release 1.4's, and its figures equal run 34's.
 Every figure that rests on the SRAMs' typical-only Liberty views (power, IR
 drop, the macros' timing) is an estimate.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Clock period (goal, release 1.4) | at most 0.833 ns in `func` at both levels | 0.833 ns at both levels | 40, 06bf50e |
-| Setup at SS, 0.63 V, 100 C | 833 ps, no negative slack | `rld_part` +21.7 ps (34); `rld_top` +5.1 ps with the partitions' views; flat +0.1 ps | 40, 06bf50e |
-| Hold at SS, TT and FF | no negative slack; 10 ps at FF (the project's aim from release 1.2) | `rld_part` +11.6 ps at FF, +18.2 ps at TT, +28.9 ps at SS (34); `rld_top` +14.0 ps at FF, +20.1 ps at TT, +29.3 ps at SS; flat +11.7 ps at FF, +28.9 ps at SS | 40, 06bf50e |
-| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.23 ns, hold +11.6 ps (34); `rld_top` setup +7.52 ns, hold +14.0 ps; flat setup +7.43 ns, hold +11.7 ps | 40, 06bf50e |
-| Port budgets | every partition port within its 1.4 budget in all four placements | 840 port rows in both modes, least spare 87.0 ps late and 19.8 ps early | 40, 06bf50e |
-| Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the block's workload run, as in 1.3 (0.6093 for a partition alone) | 40, 06bf50e |
-| Short runs chained | one short run queued a cycle from one window | 21 runs on 21 consecutive cycles; the copy with a registered length fails | CI, 06bf50e |
-| Single-run rate | 0.95 values a cycle for a lone direct run | 1.014 at the block's ports, 1.000 at the partition's | 40, 06bf50e |
-| Partition cells | about 26,000 | 27,958 synthesized with `N_LANES` = 3, 34,883 routed with 450 spare cells | 34 |
-| Top cells | about 15,000 | 20,955 synthesized, 40% over the estimate; 36,107 placed with 420 spare cells | 40, 06bf50e |
-| Spare cells | about 30 groups in the partition, about 25 along the top's spine, every register within about 20 um of a group, all free | 30 groups (every register within 13.40 um); 28 at the top (within 15.61 um); all free and tied | own check, 40 |
-| SLVT share | at most 35% | 22.9% partition, 14.6% top, final netlists | own check, 40 |
-| Partition utilization | 56%, at most 60% with spares at this outline (release 1.4) | 57.28% routed: cells 31.54%, memories 25.38%, spares 0.35% | own check, 34 |
-| Channels | at most 10 um | partition 7.92 um widest; top: south strip 8.64 um, gap 9.768 um, north strip 8.862 um | own checks, 40 |
-| Top cells in the gap, signals over a partition | none | none in the gap; no signal wire or via of the top over a partition | own check, 40 |
-| Pins | every pin of both levels as in release 1.1, unless a report shows that one must move | every signal pin of both levels and the partition's supply pins as in release 1.1; the top's VDD and VSS pins, its M9 straps, changed with the finer grid, with new digests | own check, 40 |
-| Ingress pin to stream-buffer write | at most 5 cycles | 3 registers to the south pair's banks, 4 to the north pair's (write on the 4th and 5th edge) | own check, 40 |
-| Lane request to SRAM address | one cycle | no register between any lane request flop and the bank pins | own check, 40 |
-| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | `rld_part` 0.46% both rails (34); `rld_top` 1.07% VDD, 1.38% VSS at the bump model; sum 1.52% VDD, 1.84% VSS | 40, 06bf50e |
-| Clock skew and insertion | port registers within 30 ps of their mean | `rld_part` 10.9 ps (34); `rld_top` 13.4 ps, insertion 321 ps at SS | 40, 06bf50e |
-| Scan | 8 chains a partition, 4 at the top, balanced within one flop | 8 chains of 715 and 716 flops, 4 at the top of 2,345 and 2,346 flops, all 36 shifted end to end on the final netlists | own check, 40 |
-| DRC and LVS | clean | clean at both levels (DRC on a sample of windows, LVS traced without a device deck) | 34, 40 |
-| Four-state reset | no control output unknown after reset | none unknown, in the RTL and both final netlists | own check, 40 |
-| Coverage | 90% of lines and branches | `rld_part` 99.6% and 99.6% on its own bench (34); `rld_top` 99.3% and 99.1% | 40, 06bf50e |
-| Mutants | 26 of 30, 14 of 20 in control, main bench alone | `rld_part` 26 of 30 and 19 of 20 (34); `rld_top` 26 of 30 and 19 of 20 | 40, 06bf50e |
-| Outline (goal) | `rld_part` die at most 16,420 um2; `rld_top` at most 86,110 um2 (locked) and at most 81,500 um2 (release 1.1) | 16,416.5 um2 (92.124 x 178.2 um); 81,463.9 um2 (212.328 x 383.67 um) | 40, 06bf50e |
-| Sign-off | SIGNOFF PASS at every level | `rld_part` SIGNOFF PASS, 28 checks (34); `rld_top` SIGNOFF PASS, 29 checks, the lock, goals and levels checks included, figures recorded with `--record` | 40, 06bf50e |
+| Clock period (goal, release 1.4) | at most 0.833 ns in `func` at both levels | 0.833 ns at both levels | 42, 51820c4 |
+| Setup at SS, 0.63 V, 100 C | 833 ps, no negative slack | `rld_part` +21.7 ps; `rld_top` +12.0 ps with the partitions' views; flat +2.4 ps | 42, 51820c4 |
+| Hold at SS, TT and FF | no negative slack; 10 ps at FF (the project's aim from release 1.2) | `rld_part` +11.6 ps at FF, +18.2 ps at TT, +28.9 ps at SS; `rld_top` +12.5 ps at FF, +19.1 ps at TT, +29.8 ps at SS; flat +11.7 ps at FF, +28.9 ps at SS | 42, 51820c4 |
+| Shift mode, 10 ns | no negative slack | `rld_part` setup +7.23 ns, hold +11.6 ps; `rld_top` setup +7.53 ns, hold +12.5 ps; flat setup +7.45 ns, hold +11.7 ps | 42, 51820c4 |
+| Port budgets | every partition port within its 1.4 budget in all four placements | 840 port rows in both modes, least spare 54.7 ps late and 15.3 ps early | 42, 51820c4 |
+| Lane throughput | at least 0.55 values a lane and cycle | 0.5566 on the block's workload run, as in 1.3 (0.6093 for a partition alone) | 42, 51820c4 |
+| Short runs chained | one short run queued a cycle from one window | 21 runs on 21 consecutive cycles; the copy with a registered length fails | CI, 51820c4 |
+| `stat_busy` inside a packet | high from a data packet's first accepted beat until its TLAST beat is sent | the bench's check passes on packets that fail in their first run, beats 15 to 50 cycles apart; the copy without the open-packet term fails 17 times | CI, 51820c4 |
+| Single-run rate | 0.95 values a cycle for a lone direct run | 1.014 at the block's ports, 1.000 at the partition's | 42, 51820c4 |
+| Partition cells | about 26,000 | 27,958 synthesized with `N_LANES` = 3, 34,883 routed with 450 spare cells | 42 |
+| Top cells | about 15,000 | 20,923 synthesized, 39% over the estimate; 34,912 placed with 420 spare cells | 42, 51820c4 |
+| Spare cells | about 30 groups in the partition, about 25 along the top's spine, every register within about 20 um of a group, all free | 30 groups (every register within 13.40 um); 28 at the top (within 15.46 um); all free and tied | own check, 42 |
+| SLVT share | at most 35% | 22.9% partition, 15.0% top, final netlists | own check, 42 |
+| Partition utilization | 56%, at most 60% with spares at this outline (release 1.4) | 57.28% routed: cells 31.54%, memories 25.38%, spares 0.35% | own check, 42 |
+| Channels | at most 10 um | partition 7.92 um widest; top: south strip 8.64 um, gap 9.768 um, north strip 8.862 um | own checks, 42 |
+| Top cells in the gap, signals over a partition | none | none in the gap; no signal wire or via of the top over a partition | own check, 42 |
+| Pins | every pin of both levels as in release 1.1, unless a report shows that one must move | every signal pin of both levels and the partition's supply pins as in release 1.1; the top's VDD and VSS pins, its M9 straps, as in release 1.4 | own check, 42 |
+| Ingress pin to stream-buffer write | at most 5 cycles | 3 registers to the south pair's banks, 4 to the north pair's (write on the 4th and 5th edge) | own check, 42 |
+| Lane request to SRAM address | one cycle | no register between any lane request flop and the bank pins | own check, 42 |
+| Static IR drop | 3% per rail: 0.8% partition, 2.2% top | `rld_part` 0.46% both rails; `rld_top` 1.08% VDD, 1.40% VSS at the bump model; sum 1.54% VDD, 1.85% VSS | 42, 51820c4 |
+| Clock skew and insertion | port registers within 30 ps of their mean | `rld_part` 10.9 ps; `rld_top` 17.4 ps, insertion 313 ps at SS | 42, 51820c4 |
+| Scan | 8 chains a partition, 4 at the top, balanced within one flop | 8 chains of 715 and 716 flops, 4 at the top of 2,345 and 2,346 flops, all 36 shifted end to end on the final netlists | own check, 42 |
+| DRC and LVS | clean | clean at both levels (DRC on a sample of windows, LVS traced without a device deck) | 42 |
+| Four-state reset | no control output unknown after reset | none unknown, in the RTL and both final netlists | own check, 42 |
+| Coverage | 90% of lines and branches | `rld_part` 99.6% and 99.6% on its own bench; `rld_top` 99.3% and 99.1% | 42, 51820c4 |
+| Mutants | 26 of 30, 14 of 20 in control, main bench alone | `rld_part` 26 of 30 and 19 of 20; `rld_top` 26 of 30 and 19 of 20 | 42, 51820c4 |
+| Outline (goal) | `rld_part` die at most 16,420 um2; `rld_top` at most 86,110 um2 (locked) and at most 81,500 um2 (release 1.1) | 16,416.5 um2 (92.124 x 178.2 um); 81,463.9 um2 (212.328 x 383.67 um) | 42, 51820c4 |
+| Sign-off | SIGNOFF PASS at every level | `rld_part` SIGNOFF PASS, 29 checks, the record check included; `rld_top` SIGNOFF PASS, 29 checks, the lock, goals and levels checks included, figures recorded with `--record` | 42, 51820c4 |
 
-The block draws 236.1 mW on the workload at the typical corner (run 40;
-218.5 mW at 943 ps in 1.3), with each partition counted at the 53.2 mW of
+The block draws 235.2 mW on the workload at the typical corner (run 42;
+236.1 mW in 1.4, 218.5 mW at 943 ps in 1.3), with each partition counted at the 53.2 mW of
 its own bench's workload, of which 40.9 mW is the memories. The runs,
 their records and the sign-off reports' excerpts are in
 [runs/](runs/index.rst).
@@ -144,7 +165,9 @@ review item or a failing test, recorded in [runs/](runs/index.rst). Release
 1.3 made its change of function as a patch in metal; release 1.4 folds that
 patch into `rtl/` and restructures the top's egress queue for the shorter
 cycle (commit d0bfa54, with the report that called for it in the record of
-the speed grade). The outline at freeze is the routed partition's core, 92.124
+the speed grade). Release 1.5 adds each stream's open data packet to the
+busy term of `stat_busy` (commit 642a722, for the failing case in the record
+on `stat_busy` between the beats of a packet). The outline at freeze is the routed partition's core, 92.124
 x 178.2 um (16,416 um2), and the top's die, 224.424 x 383.67 um (86,105 um2),
 which the locked limits carry as goals; release 1.1 adds a goal of at most
 81,500 um2 for the top's die, and release 1.4 a goal of at most 0.833 ns on
@@ -186,10 +209,12 @@ function checks of both levels (lock, design, bench, coverage, mutants), the
 partition's flow through global placement with its checks, equivalence of
 that netlist with the RTL, the floorplan check and its failing-input test,
 the simulation of short runs queued one a cycle with its failing copy
-(`make test-skim-chain`), and `signoff --early` on both levels, the top's
+(`make test-skim-chain`), the top's testbench on packets that fail in their
+first run with their beats tens of cycles apart, with its failing copy
+(`make test-busy-gaps`), and `signoff --early` on both levels, the top's
 with the routed partition's views, for which CI also routes the partition.
-`.ci/run` runs it on a clean checkout with an empty HOME, in 10.7 minutes at
-commit 73ccebb.
+`.ci/run` runs it on a clean checkout with an empty HOME, in 7.6 minutes at
+commit 51820c4.
 
 `make signoff` builds both levels to GDS from the sources (`make route-part`,
 `make abstract-part`, `make route-top`, with the ECO stage on each routed
@@ -199,8 +224,8 @@ airspace over the partitions, ingress bound, one-cycle lane request, scan
 shift through every chain, four-state reset, SLVT share), `make handoff`,
 which collects the hand-off views, compares the partition's with the digests
 of the release 1.4 build in `runs/partition_views_1.4.sha256` (written by
-`make partition-digests`) and both levels' pins with release 1.1's in
-`runs/pins_1.1.sha256`, runs flat timing with its port table and reads every
+`make partition-digests`) and both levels' pins with release 1.4's in
+`runs/pins_1.4.sha256`, runs flat timing with its port table and reads every
 view back. It then runs `signoff` on `rld_part` and on `rld_top` and the sum of
 both levels' IR drop (`scripts/ir_sum.py`). `make release` runs the same with the sign-off
 command's release bars. The views are listed in the Leland-RLD integration
