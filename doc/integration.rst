@@ -12,8 +12,8 @@ This is release 1.5, the 1.2 GHz grade with ``stat_busy`` held high between
 the beats of a data packet whatever the block holds of it. Its top is laid out
 anew at 833 ps from the mended RTL; the partition and its views, the outlines,
 ports, pins, pin order, budgets and spare groups are release 1.4's. Release
-1.5 is the commit that carries this paragraph, signed off under the release
-bars in run 43, ``make release`` on a clean checkout of it. The figures below
+1.5 is commit 5dc0a56, signed off under the release bars in run 43, ``make
+release`` on a clean checkout of it, which repeated every figure of run 42. The figures below
 come from run 42, the build of both levels with their own checks, hand-off
 views, flat timing and sign-off, unless a row names another run. Release 1.4
 (commit 73ccebb) is the same grade without the mend, and release 1.3 (commit

@@ -178,6 +178,25 @@ The top's figures differ from release 1.4's because its placement,
 tree and repairs start again from a netlist that differs in a few gates;
 the mend itself adds four OR inputs ahead of a register.
 
+Release run
+-----------
+
+Run 43 is ``make release`` on a clean checkout of commit 5dc0a56 (release
+1.5), beside the locked files and with an empty build folder, at four threads
+(47 minutes, exit 0). Every DEF of both levels, 26 in all, equals run 42's.
+The hand-off's partition views match ``runs/partition_views_1.4.sha256`` and
+every pin ``runs/pins_1.4.sha256``, flat timing passed with run 42's figures,
+and every own check passed. Under the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS rld_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rld_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   IR SUM VDD: 0.457 (rld_part) + 1.080 (rld_top) = 1.537 % of the supply, at most 3: pass
+   IR SUM VSS: 0.458 (rld_part) + 1.395 (rld_top) = 1.853 % of the supply, at most 3: pass
+
+Every sign-off figure of both levels equals run 42's.
+
 Open
 ----
 

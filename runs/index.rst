@@ -487,3 +487,14 @@ cause and the fix of each run that decided something.
      - 34,883 / 34,912
      - 5,178 / 6,217
      - stat_busy between the beats of a packet
+   * - 43
+     - both levels
+     - ``make release`` from a clean checkout of 5dc0a56 (release 1.5): ``rld_part`` and ``rld_top`` SIGNOFF PASS under the release bars
+     - +21.7 / +12.0
+     - 0
+     - +11.6 / +12.5 (FF)
+     - 0 after global routing
+     - 0
+     - 34,883 / 34,912
+     - 5,178 / 6,217
+     - stat_busy between the beats of a packet

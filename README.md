@@ -34,7 +34,7 @@ top's wires off the partitions. It is drawn by `make route-top`
 | 1.2 | 91984a9 | 212.328 x 383.67 um, 81,463.9 um2 | spare cells at both levels, the top's cells out of the gap, 10 ps of hold at FF; the RTL, the benches, the constraints, both outlines and every pin unchanged (run 28) |
 | 1.3 | a07c37e | 212.328 x 383.67 um, 81,463.9 um2 | interrupt mask (configuration bit 5) in metal alone on 1.2's top, with 40 of its spare cells; the partition, its views, the base layers of the top and every pin unchanged (run 31) |
 | 1.4 | 73ccebb | 212.328 x 383.67 um, 81,463.9 um2 | the 1.2 GHz grade at 833 ps: both levels laid out anew with the mask in the RTL, partition budgets of 550 ps, the egress queue's empty flag and head control field in registers, the top's north-edge registers at their ports, M8 and M9 at half pitch; both outlines, the signal pins and the spare groups unchanged (run 41) |
-| 1.5 | the commit of this row | 212.328 x 383.67 um, 81,463.9 um2 | `stat_busy` high for every accepted beat of a data packet until its TLAST beat is sent; the top laid out anew from that RTL; the partition and its views, both outlines, every pin, the constraints and the budgets unchanged (run 43) |
+| 1.5 | 5dc0a56 | 212.328 x 383.67 um, 81,463.9 um2 | `stat_busy` high for every accepted beat of a data packet until its TLAST beat is sent; the top laid out anew from that RTL; the partition and its views, both outlines, every pin, the constraints and the budgets unchanged (run 43) |
 
 Each release is named by its commit; the repository holds no release tags.
 Releases 1.0 to 1.5 build from their commits with `make release` (runs 21,
@@ -80,17 +80,22 @@ partition ([runs/](runs/top_area.rst)).
 
 ## Status
 
-**Release 1.5** is the commit that carries this paragraph. Run 42 is the
-build of commit 51820c4, whose inputs it keeps: both levels built from the
+**Release 1.5** is commit 5dc0a56. Run 43 is `make release` on a clean
+checkout of it, beside the locked files and with an empty build folder:
+every DEF equal to run 42's, SIGNOFF PASS on `rld_part` (29 checks) and on
+`rld_top` (30 checks, the record among them) under the release bars, flat
+timing, the own checks, the hand-off views with their digests and the IR sum
+passing, and every sign-off figure equal to run 42's. Run 42 is the build of
+commit 51820c4, whose inputs 5dc0a56 keeps: both levels built from the
 sources at 833 ps, the partition equal to release 1.4's view for view, and
 the sign-off command gave SIGNOFF PASS on `rld_part` and on `rld_top`, the
 lock, goal (the period of at most 0.833 ns among them) and levels checks
 included, with the top's figures recorded. Flat timing meets setup and hold
 in both modes with every partition port within its budget in all four
 placements, every own check passes, the hand-off views were built and read
-back, and the IR sum of both levels is within 3% on each rail. `make
-release` on a clean checkout of this commit is recorded in
-[runs/](runs/index.rst) as run 43.
+back, and the IR sum of both levels is within 3% on each rail. The commits
+after 5dc0a56 add the release run's records and change no input of the
+build.
 `signoff/pending` is empty.
 
 **Release 1.4** is commit 73ccebb, signed off under the release bars in run
