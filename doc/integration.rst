@@ -272,11 +272,12 @@ placed 12.096 um closer.
 Flow control
 ------------
 
-The ingress is one AXI4-Stream shared by four streams. ``s_axis_tready`` in
-the cycle after edge ``e`` is high only when every partition has at least two
-free stream-buffer rows and two free packet-queue entries, counting the beats
-accepted up to edge ``e-1`` and the credits returned to the spine, with a beat
-accepted on edge ``e-1`` counted as one row and one entry whatever it holds.
+The ingress is one AXI4-Stream shared by four streams. Outside reset,
+``s_axis_tready`` in the cycle after edge ``e`` is high exactly when every
+partition has at least two free stream-buffer rows and two free packet-queue
+entries, counting the beats accepted up to edge ``e-1`` and the credits
+returned to the spine, with a beat accepted on edge ``e-1`` counted as one row
+and one entry whatever it holds.
 With the egress held, a partition takes 255 or 256 rows and 15 or 16 packet
 ends and configuration tokens before the ingress stops, and a partition whose
 buffer is full stops all four streams until its lanes free rows. A source

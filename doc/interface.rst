@@ -104,12 +104,14 @@ no delta bits. A patched-base value is the base plus the data value with its
 patch placed above the data width, and a patch whose position lies at or
 beyond the run's length is ignored. Patch bits that would land above bit 63
 are dropped. Each patch list entry takes the next width of the ORC width table
-at or above the patch gap width plus the patch width. A patch list of length 0
-applies no patch. A patch list that ends on a continuation entry (gap 255,
-patch 0) applies no further patch, and an entry with gap 0 that follows a
-patch ends the list; one that follows a continuation entry applies its patch
-255 values past the previous patch. A delta run of one value gives its base
-value alone, whatever its width code.
+at or above the patch gap width plus the patch width. The patch is the entry's
+low bits, as many as the patch width, and the gap is the bits above them, of
+which only the lowest eight are read. A patch list of length 0 applies no
+patch. A patch list that ends on a continuation entry (gap 255, patch 0)
+applies no further patch, and an entry with gap 0 that follows a patch ends the
+list; one that follows a continuation entry applies its patch 255 values past
+the previous patch. A delta run of one value gives its base value alone,
+whatever its width code.
 
 Configuration byte
 ~~~~~~~~~~~~~~~~~~
@@ -236,8 +238,8 @@ edges after the edge that samples ``rst_n``.
 
 * ``s_axis_tready`` is low in the cycle after the first edge that samples
   ``rst_n`` low, and stays low until 4 edges after the first edge that
-  samples ``rst_n`` high. After that edge, ``s_axis_tready`` in the cycle
-  after edge ``e`` is high only when every partition has at least two free
+  samples ``rst_n`` high. Outside that interval, ``s_axis_tready`` in the cycle
+  after edge ``e`` is high exactly when every partition has at least two free
   stream-buffer rows and two free packet-queue entries, counting the beats
   accepted up to edge ``e-1`` and the credits returned to the spine, with a
   beat accepted on edge ``e-1`` counted as one row and one entry whatever it

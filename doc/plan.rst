@@ -192,9 +192,9 @@ becomes a token with its byte 0, and the packet's other beats are dropped.
 
 Each partition has two credit counters in the spine, 256 rows and 16
 packet-queue entries, decremented when a beat is accepted and incremented by
-``in_credit`` and ``in_token_credit``. ``s_axis_tready`` is a register. In the cycle after
-edge ``e`` it is high only when every partition has at least two free rows and
-two free entries, counting the beats accepted up to edge ``e-1`` and the
+``in_credit`` and ``in_token_credit``. ``s_axis_tready`` is a register. Outside
+reset, in the cycle after edge ``e`` it is high exactly when every partition
+has at least two free rows and two free entries, counting the beats accepted up to edge ``e-1`` and the
 credits returned to the spine, with a beat accepted on edge ``e-1``, still in
 R1 and not yet counted, taken as one row and one entry whatever it holds. The
 two are for the beat that may be accepted on edge ``e`` while the register is
