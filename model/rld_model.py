@@ -305,7 +305,8 @@ def _decode_run(reader, signed):
         position = 0
         cursor = 0
         while cursor < patch_count:
-            gap = entries[cursor] >> patch_width
+            # the gap is the eight bits above the patch, and any spare bits of a wider entry are ignored
+            gap = (entries[cursor] >> patch_width) & 0xFF
             patch = entries[cursor] & ((1 << patch_width) - 1)
             cursor += 1
             position += gap

@@ -122,6 +122,16 @@ class HandWorked(unittest.TestCase):
         self.assertEqual(run.values, expected)
         self.assertEqual(m.decode_packet(run.data), (expected, False))
 
+    def test_patch_entry_spare_bits(self):
+        # 23-bit patches with 8-bit gaps take 32-bit entries, whose top bit is spare
+        data_values = [3] * 325
+        run = m.patched_base(40, data_values, 4, [(202, 0x76F6DE)], 23, 8, base_size=4)
+        self.assertEqual(run.values[202], 40 + (3 | (0x76F6DE << 4)))
+        data = bytearray(run.data)
+        self.assertEqual(data[171:175], bytes.fromhex("6576f6de"))
+        data[171] |= 0x80
+        self.assertEqual(m.decode_packet(bytes(data)), (run.values, False))
+
     def test_patched_base_sign_magnitude(self):
         run = m.patched_base(-5, [0, 1, 2], 2, [], 1, 1, base_size=1)
         self.assertEqual(run.data[4], 0x85)
